@@ -80,6 +80,7 @@
       "+test=backpressure",
       "+test=install_race",
       "+test=faults",
+      "+test=stale_fault",
       "+test=inval",
       "+test=csr",
       "+test=core_reset",

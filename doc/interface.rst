@@ -187,11 +187,13 @@ Addr   Name               Access Reset   Contents
 4      L2_HITS            R      0       L2 lookups that hit
 5      L2_MISSES          R      0       L2 lookups that missed
 6      WALKS              R      0       walks sent
-7      FAULTS             R      0       faulted walk responses
+7      FAULTS             R      0       faulted walk responses, stale walks included
 8      DROPPED_RESPONSES  R      0       walker responses that matched no walk in flight
 ====== ================== ====== ======= ==============================================================
 
 Reads of other addresses return 0, and writes to them and to the counters have no effect. Counters wrap at 2^32.
+``FAULTS`` counts every accepted walker response that reports a fault and matches a walk in flight, whether the
+walk is stale or not. A response that matches no walk counts only in ``DROPPED_RESPONSES``.
 
 STATUS bits:
 
@@ -211,10 +213,17 @@ Invalidation
 A write to ``INVAL_CMD`` starts an invalidation of scope 0 (every translation), 1 (every translation of the
 context) or 2 (the page given by ``INVAL_VPN_HI``, ``INVAL_VPN_LO``, the context and the size). A page invalidation
 removes every translation of that context that covers any VPN of the given page, whatever the translation's own
-size. Scope 3 is handled as scope 0, and size 3 as 4 KiB. The write is acknowledged at once. It clears ``INVAL_DONE`` and sets ``INVAL_BUSY`` before the acknowledge.
+size. For a 64 KiB or 2 MiB page, the page is the one that contains ``INVAL_VPN``, and the VPN bits below that size
+(bits 3:0 and 8:0) are ignored. An invalidation may remove more than it must, such as L2 entries of a 4 KiB page
+that differ from ``INVAL_VPN`` only in VPN[2:0], so later accesses to them miss and walk again. It never leaves a
+translation that it covers. Scope 3 is handled as scope 0, and size 3 as 4 KiB. The write is acknowledged at once. It
+clears ``INVAL_DONE`` and sets ``INVAL_BUSY`` before the acknowledge.
 ``INVAL_DONE`` is set and ``INVAL_BUSY`` cleared when every micro-TLB has removed the translations, every L2 bank has
 ended its sweep, and no PA buffer holds a request accepted before the invalidation. After ``INVAL_DONE``, no PA of a
 removed translation is returned, and no later request can hit it.
+
+Software must not rely on a translation staying cached. A fill into the same L2 set or micro-TLB can replace it at
+any time, and the next access then misses and walks again.
 
 A ``core_clk`` reset leaves both ``INVAL_BUSY`` and ``INVAL_DONE`` at 0. The reset has dropped every translation, so
 an invalidation in progress at the reset needs no repeat.
@@ -268,11 +277,14 @@ register. It is cleared at the first ``reg_clk`` edge after ``reg_rst_n`` falls,
 edge samples it. That acknowledge belongs to the abandoned access and must be ignored, as the register master is in
 reset too.
 
-A reset of ``core_clk`` alone drops every translation, pending miss, walk, fault record and counter. Waiting warps
+A reset of ``core_clk`` alone drops every translation, pending miss, walk, fault record and counter. The L2 banks are
+emptied too, so every page misses in the L2 after the reset and is walked again. Waiting warps
 are not woken, so the SMs must restart their outstanding requests when the reset ends. The register port does not
 acknowledge until the reset ends, and then completes the access in progress. The walker must answer or discard the
 walks already sent, and report ``walk_idle`` once none is left.
 
-A reset of ``reg_clk`` alone abandons the register access in progress and never disturbs translation. After it, the
+A reset of ``reg_clk`` alone abandons the register access in progress and never disturbs translation. It takes
+effect when ``reg_rst_n`` is low at one rising edge of ``reg_clk`` or more. ``csr_ack`` is low from the next edge, even
+if ``csr_req`` stays high, and a request that is still high once the reset has ended is answered as a new access. After it, the
 register port starts no new access until the core side has finished the abandoned one. An access that starts in
 the first cycle after the reset ends completes normally.

@@ -312,11 +312,14 @@ module cluster_walk_queue
     end
   end
 
+  // Count every matched fault, a stale one too, although only a live one is recorded
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       fault_push <= 1'b0;
+      fault_counted <= 1'b0;
     end else begin
       fault_push <= fault_found;
+      fault_counted <= response_matched & response_fault;
     end
   end
 
@@ -334,7 +337,6 @@ module cluster_walk_queue
     fault_slice <= found_slice;
   end
 
-  assign fault_counted = fault_push;
   assign response_dropped = response_slot & ~response_matched;
 
   // Check allocation

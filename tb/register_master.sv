@@ -32,6 +32,7 @@ module register_master (
   bit  first_edge = 1;
   bit  stale_edge;
   bit  ack_before = 0;
+  bit  hold_request = 0;
   int  accesses = 0;
   int  longest_access = 0;
 
@@ -44,11 +45,13 @@ module register_master (
 
   // The master is reset with the port: it drops the access at once, even one whose request is not raised yet.
   always @(negedge reg_rst_n) begin
-    csr_req = 0;
-    if (in_use)
-      abandoned = 1;
-    phase = IDLE;
     reset_edge_due = 1;
+    if (!hold_request) begin
+      csr_req = 0;
+      if (in_use)
+        abandoned = 1;
+      phase = IDLE;
+    end
   end
 
   // check the four-phase handshake
@@ -154,6 +157,63 @@ module register_master (
       if (cycles > longest_access)
         longest_access = cycles;
     end
+    in_use = 0;
+  endtask
+
+  // A read whose request stays high through a reset of the port, as a master on another reset would hold it. The
+  // test pulses reg_rst_n once csr_ack is high. Returns csr_ack at the edge after the one at which the port was in
+  // reset, and the data of the access that the port then starts for the request still held.
+  task automatic read_across_reset(input logic [3:0] addr, output bit ack_after_reset, output logic [31:0] rdata,
+                                   output bit completed);
+    int cycles;
+    while (in_use)
+      @(posedge reg_clk);
+    in_use = 1;
+    hold_request = 1;
+    completed = 0;
+    ack_after_reset = 1;
+    rdata = '0;
+
+    // raise the request and keep it through the reset
+    @(posedge reg_clk);
+    #(drive_delay_ns);
+    csr_write = 0;
+    csr_addr = addr;
+    csr_wdata = '0;
+    csr_req = 1;
+    phase = REQUEST;
+    cycles = 0;
+    do begin
+      @(posedge reg_clk);
+      cycles++;
+    end while (reg_rst_n && cycles < 4 * timeout_cycles);
+    @(posedge reg_clk);
+    ack_after_reset = csr_ack;
+
+    // the port takes the request again once its reset has ended
+    cycles = 0;
+    while (!csr_ack && cycles < timeout_cycles) begin
+      @(posedge reg_clk);
+      cycles++;
+    end
+    if (csr_ack) begin
+      rdata = csr_rdata;
+      phase = ACKNOWLEDGED;
+    end
+    #(drive_delay_ns);
+    csr_req = 0;
+    phase = RELEASE;
+    cycles = 0;
+    while (cycles < timeout_cycles) begin
+      @(posedge reg_clk);
+      cycles++;
+      if (!csr_ack) begin
+        completed = 1;
+        break;
+      end
+    end
+    phase = IDLE;
+    hold_request = 0;
     in_use = 0;
   endtask
 

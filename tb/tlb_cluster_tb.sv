@@ -1861,7 +1861,7 @@ module tlb_cluster_tb;
     if (hits_after - hits_before != 16)
       fail($sformatf("L2_HITS rose by %0d for 16 fills read back",
                      hits_after - hits_before));
-    l2_every_set();
+    l2_every_bank_set();
     l2_after_sweep();
     l2_large_page_ways();
 
@@ -1881,51 +1881,76 @@ module tlb_cluster_tb;
     run_traffic(1000, "crossbar walk backpressure");
   endtask
 
-  // One page for each of the 256 set numbers, spread over the banks so that they work in parallel: filled, read
-  // back from the L2 by other slices, then remapped and removed by a context invalidation, after which every set
-  // must miss.
-  task automatic l2_every_set();
-    logic [36:0] pages [256];
+  // One page in each of the 256 sets of each of the eight banks, so that every set of every bank takes a fill and
+  // then answers a lookup from a slice that never held the page. The sets go in chunks of 32, and each chunk is read
+  // back while the next is filled. One page for each set number, set s in bank s mod 8, is then remapped and removed
+  // by a context invalidation, after which every one must miss.
+  task automatic l2_every_bank_set();
+    localparam int CHUNK = 32;
+    logic [36:0] pages [SMS][256];
     logic [31:0] hits_before;
     logic [31:0] misses_before;
     logic [31:0] hits_after;
     logic [31:0] misses_after;
+    int walks_before;
+    int lost;
 
-    $display("[%0d] crossbar: a page in each of the 256 sets, set s in bank s mod 8", edge_count);
-    u_walker.delay_min = 2;
-    u_walker.delay_max = 10;
-    foreach (pages[set]) begin
-      pages[set] = new_page(PAGE_4K, set % SMS, set);
-      void'(map_random(CTX_E, pages[set], PAGE_4K, 3'(random_range(1, 7))));
-      send((set + 1) % SMS, CTX_E, va_in(pages[set], PAGE_4K));
-    end
-    wait_quiet(6000, "crossbar every set filled");
-
-    // each page once from a slice that never held it
+    $display("[%0d] crossbar: a page in every set of every bank", edge_count);
+    invalidate(INVALIDATE_ALL, '0);
+    u_walker.delay_min = 1;
+    u_walker.delay_max = 4;
     reg_read(REG_L2_HITS, hits_before);
     reg_read(REG_L2_MISSES, misses_before);
-    foreach (pages[set])
-      send((set + 4) % SMS, CTX_E, va_in(pages[set], PAGE_4K), random_access());
-    wait_quiet(6000, "crossbar every set read back");
+    walks_before = walks_sent;
+
+    // fill one chunk while the one before is read back
+    for (int chunk = 0; chunk <= 256 / CHUNK; chunk++) begin
+      for (int set = CHUNK * chunk; set < CHUNK * (chunk + 1) && set < 256; set++)
+        for (int bank = 0; bank < sm_count; bank++) begin
+          pages[bank][set] = new_page(PAGE_4K, bank, set);
+          void'(map_random(CTX_B, pages[bank][set], PAGE_4K, 3'(random_range(1, 7))));
+          send((bank + set) % SMS, CTX_B, va_in(pages[bank][set], PAGE_4K));
+        end
+      if (chunk > 0)
+        for (int set = CHUNK * (chunk - 1); set < CHUNK * chunk; set++)
+          for (int bank = 0; bank < sm_count; bank++)
+            send((bank + set + 4) % SMS, CTX_B, va_in(pages[bank][set], PAGE_4K), random_access());
+      wait_quiet(3000, "crossbar every bank and set");
+    end
+
+    // one miss and one hit for each page, and no page walked twice
     reg_read(REG_L2_HITS, hits_after);
     reg_read(REG_L2_MISSES, misses_after);
-    if (hits_after - hits_before != 256 || misses_after != misses_before)
-      fail($sformatf("L2_HITS rose by %0d and L2_MISSES by %0d reading back one page in each of 256 sets",
+    $display("[%0d] crossbar: L2_HITS rose by %0d and L2_MISSES by %0d over 2048 sets", edge_count,
+             hits_after - hits_before, misses_after - misses_before);
+    if (hits_after - hits_before != 2048 || misses_after - misses_before != 2048)
+      fail($sformatf("L2_HITS rose by %0d and L2_MISSES by %0d for 2048 pages filled and read back once each",
                      hits_after - hits_before, misses_after - misses_before));
+    if (walks_sent - walks_before != 2048)
+      fail($sformatf("%0d walks for 2048 pages, one in each set of each bank", walks_sent - walks_before));
+    lost = 0;
+    for (int bank = 0; bank < sm_count; bank++)
+      for (int set = 0; set < 256; set++)
+        if (walks_for_page[page_key(CTX_B, pages[bank][set])] != 1) begin
+          lost++;
+          if (lost <= 8)
+            fail($sformatf("bank %0d set %0d: VPN %h walked %0d times, so its fill was not kept", bank, set,
+                           pages[bank][set], walks_for_page[page_key(CTX_B, pages[bank][set])]));
+        end
 
     // after the sweep no set may answer with the old translation
     $display("[%0d] crossbar: the 256 sets after a context invalidation", edge_count);
-    foreach (pages[set])
-      void'(map_random(CTX_E, pages[set], PAGE_4K, 3'(random_range(1, 7))));
-    invalidate(INVALIDATE_CONTEXT, CTX_E);
+    for (int set = 0; set < 256; set++)
+      void'(map_random(CTX_B, pages[set % SMS][set], PAGE_4K, 3'(random_range(1, 7))));
+    invalidate(INVALIDATE_CONTEXT, CTX_B);
     reg_read(REG_L2_HITS, hits_before);
-    foreach (pages[set])
-      send((set + 6) % SMS, CTX_E, va_in(pages[set], PAGE_4K), random_access());
+    for (int set = 0; set < 256; set++)
+      send((set + 6) % SMS, CTX_B, va_in(pages[set % SMS][set], PAGE_4K), random_access());
     wait_quiet(6000, "crossbar every set after invalidation");
     reg_read(REG_L2_HITS, hits_after);
     if (hits_after != hits_before)
       fail($sformatf("L2_HITS rose by %0d for pages removed by a context invalidation", hits_after - hits_before));
-    progress("crossbar every set");
+    progress("crossbar every bank and set");
   endtask
 
   // read the first pages of one L2 set from one slice, and count the bank's hits and misses
@@ -2301,6 +2326,7 @@ module tlb_cluster_tb;
     install_over_each_entry(0);
     install_over_each_entry(1);
     install_round_robin();
+    install_over_pairs(11, 5);
 
     // every slice installing at full rate
     $display("[%0d] install_race: installs on every slice", edge_count);
@@ -2367,6 +2393,95 @@ module tlb_cluster_tb;
         send_hit(s, CTX_A, va_in(regions[k] | 37'(random_range(0, 15)), PAGE_4K), region_id[k]);
       end
     wait_quiet(1000, "install_race after 64 KiB installs");
+  endtask
+
+  // Installs over two overlapping entries at known places. After an invalidation of everything, every micro-TLB
+  // takes the same 32 pages one at a time, so page k lands in entry k when free entries are taken from the lowest.
+  // Pages k - first and k are two 4 KiB pages of one 64 KiB region wherever both are free, then pages k - second
+  // and k among those left, and any other page stands alone. Each region is then remapped and installed as a
+  // 64 KiB page through a third page of it. The install must remove exactly its two entries, so after each one
+  // every other entry still hits.
+  task automatic install_over_pairs(input int first, input int second);
+    logic [36:0] pages [32];
+    int ids [32];
+    int partner [32];
+    logic [36:0] regions [32];
+    int region_id [32];
+    bit installed [32];
+
+    $display("[%0d] install_race: 64 KiB installs over pairs of entries %0d and %0d apart", edge_count, first,
+             second);
+    invalidate(INVALIDATE_ALL, '0);
+    u_walker.delay_min = 1;
+    u_walker.delay_max = 4;
+    foreach (partner[k])
+      partner[k] = -1;
+    foreach (partner[k])
+      foreach (partner[j])
+        if (k == j + first && partner[k] < 0 && partner[j] < 0) begin
+          partner[k] = j;
+          partner[j] = k;
+        end
+    foreach (partner[k])
+      foreach (partner[j])
+        if (k == j + second && partner[k] < 0 && partner[j] < 0) begin
+          partner[k] = j;
+          partner[j] = k;
+        end
+    foreach (pages[k]) begin
+      installed[k] = 0;
+      if (partner[k] < 0) begin
+        pages[k] = new_page(PAGE_4K);
+      end else if (partner[k] > k) begin
+        regions[k] = new_page(PAGE_64K);
+        pages[k] = regions[k] | 37'(random_range(0, 15));
+      end else begin
+        regions[k] = regions[partner[k]];
+        pages[k] = regions[k] | 37'((pages[partner[k]][3:0] + random_range(1, 15)) % 16);
+      end
+      ids[k] = map_random(CTX_D, pages[k], PAGE_4K, 3'(random_range(1, 7)));
+    end
+
+    // Fill in two halves, because a pending-miss table holds fewer than 32 misses. The walks of a half are held
+    // and answered in order, four cycles apart, so the installs take the entries in that order.
+    for (int half = 0; half < 2; half++) begin
+      for (int k = 16 * half; k < 16 * half + 16; k++) begin
+        u_walker.hold_page(CTX_D, pages[k], PAGE_4K);
+        for (int s = 0; s < sm_count; s++)
+          send(s, CTX_D, va_in(pages[k], PAGE_4K));
+      end
+      for (int i = 0; i < 300 && u_walker.outstanding_walks() < 16; i++)
+        wait_edges(1);
+      for (int k = 16 * half; k < 16 * half + 16; k++)
+        void'(u_walker.release_page(CTX_D, pages[k], PAGE_4K, edge_count + 4 * (k - 16 * half)));
+      wait_quiet(1000, "install_race entries in order");
+    end
+
+    // one 64 KiB install at a time, then every entry that must still be resident
+    for (int k = 0; k < 32; k++) begin
+      logic [36:0] vpn;
+      if (partner[k] < k)
+        continue;
+      region_id[k] = map_random(CTX_D, regions[k], PAGE_64K, 3'(random_range(1, 7)));
+      do
+        vpn = regions[k] | 37'(random_range(0, 15));
+      while (vpn == pages[k] || vpn == pages[partner[k]]);
+      for (int s = 0; s < sm_count; s++)
+        send(s, CTX_D, va_in(vpn, PAGE_4K));
+      wait_quiet(500, "install_race install over a pair");
+      installed[k] = 1;
+      for (int s = 0; s < sm_count; s++)
+        for (int e = 0; e < 32; e++)
+          if (partner[e] < 0)
+            send_hit(s, CTX_D, va_in(pages[e], PAGE_4K), ids[e]);
+          else if (partner[e] > e && installed[e])
+            send_hit(s, CTX_D, va_in(regions[e] | 37'(random_range(0, 15)), PAGE_4K), region_id[e]);
+          else if (partner[e] > e)
+            send_hit(s, CTX_D, va_in(pages[e], PAGE_4K), ids[e]);
+          else if (!installed[partner[e]])
+            send_hit(s, CTX_D, va_in(pages[e], PAGE_4K), ids[e]);
+      wait_quiet(500, "install_race entries after an install over a pair");
+    end
   endtask
 
   // With a micro-TLB full, installs replace entries in round-robin order, so the last 32 pages installed all hit.
@@ -2539,6 +2654,63 @@ module tlb_cluster_tb;
     set_traffic(0);
     wait_quiet(2000, "faults served");
     fault_service = 0;
+  endtask
+
+  task automatic run_stale_fault();
+    check_fault_sleep = 1;
+    u_walker.delay_min = 5;
+    u_walker.delay_max = 15;
+    stale_fault_counted();
+  endtask
+
+  // A walk of an unmapped page is made stale by an invalidation, and its faulted response is then accepted. The
+  // response matches a walk in flight, so FAULTS counts it, while the fault buffer records nothing and the warp is
+  // woken to walk again.
+  task automatic stale_fault_counted();
+    logic [36:0] page;
+    logic [31:0] faults_before;
+    logic [31:0] faults_after;
+    logic [31:0] dropped_before;
+    logic [31:0] dropped_after;
+    int records_before;
+    int responses_before;
+    bit sleep_checked;
+
+    $display("[%0d] faults: faulted response to a stale walk", edge_count);
+    page = new_page(PAGE_4K);
+    u_walker.hold_page(CTX_C, page, PAGE_4K);
+    send(3, CTX_C, va_in(page, PAGE_4K), ACCESS_WRITE);
+    wait_walker(CTX_C, page, PAGE_4K);
+
+    // map the page behind the walk, and make the walk stale
+    void'(map_random(CTX_C, page, PAGE_4K));
+    reg_read(REG_FAULTS, faults_before);
+    reg_read(REG_DROPPED, dropped_before);
+    records_before = records_seen;
+    responses_before = fault_responses;
+    invalidate(INVALIDATE_ALL, '0);
+
+    // The stale fault wakes its warp, which the bench would otherwise take for a wake of a faulted page.
+    sleep_checked = check_fault_sleep;
+    check_fault_sleep = 0;
+    void'(u_walker.release_page(CTX_C, page, PAGE_4K, edge_count));
+    wait_quiet(500, "faults stale walk");
+    check_fault_sleep = sleep_checked;
+
+    reg_read(REG_FAULTS, faults_after);
+    reg_read(REG_DROPPED, dropped_after);
+    $display("[%0d] faults: FAULTS rose by %0d and DROPPED_RESPONSES by %0d for one faulted response to a stale walk",
+             edge_count, faults_after - faults_before, dropped_after - dropped_before);
+    if (fault_responses - responses_before != 1)
+      fail($sformatf("%0d faulted responses taken for one stale walk", fault_responses - responses_before));
+    if (faults_after - faults_before != 1)
+      fail($sformatf("FAULTS rose by %0d for one faulted response to a stale walk, expected 1",
+                     faults_after - faults_before));
+    if (dropped_after != dropped_before)
+      fail($sformatf("DROPPED_RESPONSES rose by %0d for a response that matched a stale walk",
+                     dropped_after - dropped_before));
+    if (records_seen != records_before || u_faults.records.size() != 0)
+      fail("a faulted response to a stale walk gave a fault record");
   endtask
 
   // invalidations against fills, refused invalidations, misses during a sweep and page sizes
@@ -2828,6 +3000,9 @@ module tlb_cluster_tb;
       wait_quiet(1000, "inval after L2 hits");
     end
 
+    stale_hits_through_wrap();
+    inval_large_page_low_bits();
+
     // invalidations of every scope under traffic
     $display("[%0d] inval: invalidations under traffic", edge_count);
     for (int s = 0; s < sm_count; s++)
@@ -2851,6 +3026,133 @@ module tlb_cluster_tb;
       wait_edges(50);
     end
     progress("inval under traffic");
+  endtask
+
+  // L2 hits held in the collector while sixteen invalidations pass, four banks at a time. Walker fills and a stream of
+  // replays, which have nothing to replay, take the broadcast slots, so the hits wait behind them. The epoch then
+  // reads as it did when the hits were read, so only the stale mark keeps the remapped pages' old translations out of
+  // the micro-TLBs. The fills come from misses of the other four slices on pages of the other four banks, so that the
+  // held hits' lookups find their banks free.
+  task automatic stale_hits_through_wrap();
+    localparam int EPOCHS = 16;
+    for (int group = 0; group < 2; group++) begin
+      logic [36:0] pages [4];
+      int new_id [4];
+      int readers [4];
+      int walks_before [4];
+
+      $display("[%0d] inval: L2 hits of banks %0d to %0d held through %0d invalidations", edge_count, 4 * group,
+               4 * group + 3, EPOCHS);
+      invalidate(INVALIDATE_ALL, '0);
+      u_walker.delay_min = 1;
+      u_walker.delay_max = 2;
+      foreach (pages[i]) begin
+        pages[i] = new_page(PAGE_4K, 4 * group + i);
+        void'(map_random(CTX_E, pages[i], PAGE_4K));
+        send(4 * (1 - group) + i, CTX_E, va_in(pages[i], PAGE_4K));
+      end
+      wait_quiet(1000, "inval pages in the L2");
+      foreach (pages[i])
+        new_id[i] = map_random(CTX_E, pages[i], PAGE_4K);
+
+      // walker fills and replays in every cycle
+      clear_pools();
+      for (int s = 4 * (1 - group); s < 4 * (1 - group) + 4; s++)
+        for (int i = 0; i < 24; i++) begin
+          logic [36:0] vpn;
+          vpn = new_page(PAGE_4K, 4 * (1 - group) + i % 4);
+          void'(map_random(CTX_D, vpn, PAGE_4K));
+          add_pool(s, CTX_D, vpn, PAGE_4K);
+          traffic_percent[s] = 100;
+        end
+      for (int i = 0; i < 4000; i++)
+        u_faults.request_replay(0, '0);
+      wait_edges(60);
+
+      // each bank's page read from a slice that never held it
+      foreach (pages[i])
+        send(4 * group + i, CTX_E, va_in(pages[i], PAGE_4K));
+      wait_edges(40);
+      foreach (pages[i]) begin
+        readers[i] = -1;
+        for (int w = 0; w < warp_count; w++)
+          if (warps[4 * group + i][w].state == BUSY && warps[4 * group + i][w].ctx == CTX_E)
+            readers[i] = w;
+        if (readers[i] < 0)
+          fail($sformatf("inval: the L2 hit of bank %0d was broadcast before the first invalidation", 4 * group + i));
+      end
+
+      // The hits wait while the invalidations pass. A scope 0 invalidation ends within a register access, so the
+      // first fifteen commands go back to back and only the last is polled.
+      reg_write(REG_STATUS, 32'(1 << INVAL_REFUSED));
+      for (int i = 0; i < EPOCHS - 1; i++)
+        reg_write(REG_INVAL_CMD, inval_command(INVALIDATE_ALL, '0, PAGE_4K));
+      invalidate(INVALIDATE_ALL, '0);
+      reg_expect(REG_STATUS, 32'(1 << INVAL_DONE), 32'((1 << INVAL_REFUSED) | (1 << INVAL_DONE)));
+      foreach (pages[i])
+        if (readers[i] >= 0 && warps[4 * group + i][readers[i]].state != BUSY)
+          fail($sformatf("inval: the L2 hit of bank %0d was broadcast before the invalidations had passed",
+                         4 * group + i));
+      $display("[%0d] inval: %0d replays and %0d walks taken, releasing the held L2 hits", edge_count,
+               u_faults.replays_sent, u_walker.taken);
+      u_faults.replays.delete();
+      set_traffic(0);
+      foreach (pages[i])
+        walks_before[i] = walks_for_page[page_key(CTX_E, pages[i])];
+      wait_quiet(1000, "inval held L2 hits");
+      clear_pools();
+
+      // Each woken warp misses again, and the L2, cleared since, sends it to the walker.
+      foreach (pages[i])
+        if (walks_for_page[page_key(CTX_E, pages[i])] != walks_before[i] + 1)
+          fail($sformatf("inval: %0d walks for the page of bank %0d after its stale L2 hit, 1 expected",
+                         walks_for_page[page_key(CTX_E, pages[i])] - walks_before[i], 4 * group + i));
+      foreach (pages[i])
+        for (int k = 0; k < 2; k++)
+          send(4 * group + i, CTX_E, va_in(pages[i], PAGE_4K), random_access(), 0, new_id[i]);
+      wait_quiet(500, "inval after held L2 hits");
+    end
+  endtask
+
+  // A page invalidation of a large page ignores the VPN bits below its size. Each bank holds a 4 KiB translation
+  // inside the page, and the invalidation names the page by its last 4 KiB VPN. No bank may answer with an old
+  // translation afterwards.
+  task automatic inval_large_page_low_bits();
+    for (int trial = 0; trial < 2; trial++) begin
+      logic [1:0] size;
+      logic [36:0] region;
+      logic [36:0] pages [SMS];
+      logic [31:0] hits_before;
+      logic [31:0] hits_after;
+      int walks_before;
+      size = trial == 0 ? PAGE_64K : PAGE_2M;
+      $display("[%0d] inval: size %0d page invalidation through its last VPN, a page in every bank", edge_count, size);
+      region = new_page(size);
+      for (int bank = 0; bank < sm_count; bank++) begin
+        pages[bank] = region | 37'(bank);
+        if (size == PAGE_64K)
+          pages[bank][3] = 1'(random_range(0, 1));
+        else
+          pages[bank][8:3] = 6'(random_range(0, 63));
+        void'(map_random(CTX_B, pages[bank], PAGE_4K));
+        send(bank, CTX_B, va_in(pages[bank], PAGE_4K));
+      end
+      wait_quiet(1000, "inval large page filled");
+      foreach (pages[bank])
+        void'(map_random(CTX_B, pages[bank], PAGE_4K));
+      invalidate(INVALIDATE_PAGE, CTX_B, region | 37'(size == PAGE_64K ? 15 : 511), size);
+
+      // every page walks again, from slices that never held it
+      reg_read(REG_L2_HITS, hits_before);
+      walks_before = walks_sent;
+      for (int bank = 0; bank < sm_count; bank++)
+        send((bank + 4) % SMS, CTX_B, va_in(pages[bank], PAGE_4K), random_access());
+      wait_quiet(1000, "inval after large page invalidation");
+      reg_read(REG_L2_HITS, hits_after);
+      if (hits_after != hits_before || walks_sent - walks_before != SMS)
+        fail($sformatf("after a size %0d page invalidation: %0d L2 hits and %0d walks for %0d pages of the page",
+                       size, hits_after - hits_before, walks_sent - walks_before, SMS));
+    end
   endtask
 
   // every register
@@ -3051,6 +3353,17 @@ module tlb_cluster_tb;
           send((bank + 1) % SMS, CTX_E, va_in(pages[bank], PAGE_4K), ACCESS_READ, round > 0 ? start + 16 : 0);
         end
       wait_quiet(500, "core_reset L2 round");
+
+      // The counters restart at the reset, and every page filled before it misses in the L2.
+      if (round > 0 && (round % 4 == 1 || round == 32)) begin
+        logic [31:0] hits;
+        logic [31:0] misses;
+        reg_read(REG_L2_HITS, hits);
+        reg_read(REG_L2_MISSES, misses);
+        if (hits != 0 || misses != (round < 32 ? 16 : 8))
+          fail($sformatf("core_reset: L2_HITS %0d and L2_MISSES %0d after reading back %0d pages filled before the reset",
+                         hits, misses, SMS));
+      end
       if (round == 32)
         break;
       for (int bank = 0; bank < sm_count; bank++)
@@ -3154,6 +3467,34 @@ module tlb_cluster_tb;
         fail($sformatf("INVAL_VPN_LO reads %h after a reg_clk reset; it holds %h", data, previous));
       previous = 32'(random64());
       reg_write(REG_INVAL_VPN_LO, previous);
+    end
+
+    // The shortest reset: low across one edge and for a fifth of a cycle in all, while csr_ack is high. The request
+    // stays high through it, so only the reset can clear the acknowledge, and the port then answers the request anew.
+    for (int trial = 0; trial < 2; trial++) begin
+      logic [31:0] data;
+      bit ack_after;
+      bit completed;
+      $display("[%0d] reg_reset: one-edge pulse %0d reg_clk cycles after csr_ack, request held", edge_count,
+               2 * trial + 1);
+      fork
+        u_regs.read_across_reset(REG_INVAL_VPN_HI, ack_after, data, completed);
+        begin
+          wait (csr_ack);
+          repeat (2 * trial) @(posedge reg_clk);
+          #(reg_period_ns * 0.9);
+          reg_rst_n = 0;
+          @(posedge reg_clk);
+          #(reg_period_ns * 0.1);
+          reg_rst_n = 1;
+        end
+      join
+      if (ack_after)
+        fail("csr_ack is still high at the edge after a reg_rst_n pulse over one reg_clk edge");
+      if (!completed)
+        fail("a read held through a one-edge reg_rst_n pulse did not complete after it");
+      else if (data != HIGH_BITS)
+        fail($sformatf("INVAL_VPN_HI reads %h after a one-edge reg_rst_n pulse, it holds %h", data, HIGH_BITS));
     end
     reg_expect(REG_INVAL_VPN_LO, previous);
     reg_expect(REG_INVAL_VPN_HI, HIGH_BITS);
@@ -3327,6 +3668,7 @@ module tlb_cluster_tb;
       "backpressure": run_backpressure();
       "install_race": run_install_race();
       "faults": run_faults();
+      "stale_fault": run_stale_fault();
       "inval": run_inval();
       "csr": run_csr();
       "core_reset": run_core_reset();

@@ -45,12 +45,14 @@ routed and its detailed route is in progress.
 | Slice power | | 52.3 mW at TT on the workload, 47.8 mW of it in the SRAMs (estimate) | slice sign-off |
 | Scan shift through every chain | every chain passes; a cut chain fails | slice: 4 chains pass on the routed netlist, a cut chain 2 fails; top: 36 chains pass after its clock tree | scan shift runs |
 | Coverage | 90% lines and branches | top 100% lines, 99.6% branches; slice 100% and 100% | `signoff --only coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | top 28 of 30 and 17 of 20; slice 30 of 30 and 20 of 20 | `signoff --only mutants` |
+| Mutants | 26 of 30, 14 of 20 in control | top 30 of 30 and 19 of 20; slice 30 of 30 and 20 of 20 | `signoff --only mutants` |
 
 ## RTL freeze
 
 The RTL is frozen at commit 99600d4. Later changes to rtl/ need a reason from a report, a review finding or a
-failing test. The outline that 54% utilization gives with the routed slice's area is a core of 102.816 x 180.36 um
+failing test. One change has been made since: `FAULTS` now counts a faulted walker response to a stale walk, as the
+register table states, after the bench's `+test=stale_fault` read 0 for such a response where 1 was expected. The
+walk queue has one more flop for it. The top's layout in build/ predates the change until the top is built again. The outline that 54% utilization gives with the routed slice's area is a core of 102.816 x 180.36 um
 (die 107.136 x 184.68 um). The slice was routed at the trial outline of 97.2 x 180.36 um and reached 57.0%, so the
 floorplan moves to the new outline with the next build of the slice, and the outline is fixed from then on.
 
@@ -75,12 +77,12 @@ floorplan moves to the new outline with the next build of the slice, and the out
 - The slice's utilization is 3 points over its target at the trial outline, as above, so `make targets` fails on it.
 - The slice's detailed route takes about three hours, which the wider outline should shorten.
 - The scan shift simulation never lowers `scan_en`, so capture is not simulated.
-- The top's mutants leave 2 of 30 and 3 of 20 alive (a stale L2 hit in the collector, bit 13 of a micro-TLB overlap
-  pick, two L2 set clock-gate enables, and a request register of one slice without reset), and they need better
-  tests.
-- The specification does not state the shortest `reg_rst_n` pulse, whether an L2 entry keeps hitting until it is
-  replaced or invalidated, whether a 4 KiB page invalidation also clears L2 entries that differ only in VPN[2:0],
-  or whether `FAULTS` counts a faulted response to a stale walk.
+- One of the top's control mutants survives: the reset of a slice's second request register (`req1_valid` in
+  `u_slice4`) stuck inactive. That register reloads from the first stage at every edge, and each slice's reset lasts
+  at least three edges, so no test at the ports has shown the difference, and no proof has settled it.
+- The test of the micro-TLB overlap pick assumes that free entries are filled from the lowest, which the
+  specification does not state. The test of a stale L2 hit relies on the broadcast being saturated to hold the hit
+  back, and its failing copy was seen to fail at one seed only.
 
 ## Documents
 
