@@ -22,6 +22,8 @@ name = "tlb_slice"
 lef = "build/tlb_slice/views/tlb_slice.lef"
 gds = "build/tlb_slice/6_final.gds"
 lib = { slow = "build/tlb_slice/views/tlb_slice_ss.lib", typical = "build/tlb_slice/views/tlb_slice_tt.lib", fast = "build/tlb_slice/views/tlb_slice_ff.lib" }
+# the slice's own full sign-off run, made by make slice-signoff
+report = "build/signoff-slice/report.json"
 
 # the slices' memories
 [[macro]]

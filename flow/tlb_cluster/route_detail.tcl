@@ -21,8 +21,14 @@ foreach {line corner wns} [regexp -all -inline -line {^setup_wns_ps (\S+) (\S+)$
 }
 
 # route on the layers that global routing set in the database
+# The router runs three passes and then stops, however many markers are left. On 8 threads its first pass took
+# 66 minutes and left 33,529 markers, and its second had not ended after an hour, so an open-ended run does not
+# fit a working session. The markers that remain are counted in the report and by sign-off's drc. Each pass
+# writes its markers, so that their places can be read while the route runs.
+set route_passes 3
 read_db $build/5_1_grt.odb
-detailed_route -output_drc $reports/5_2_route_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $reports/5_2_route_drc.rpt -drc_report_iter_step 1 -droute_end_iter $route_passes \
+  -verbose 1
 
 # check antennas
 check_antennas -report_file $reports/5_2_antennas.rpt
