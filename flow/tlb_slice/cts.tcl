@@ -87,6 +87,9 @@ foreach entry $sram_clocks {
     [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
 }
 
+# Buffer the clock port, so that the long wire to the tree's root has a driver of its own.
+buffer_clock_port $clock_buffer
+
 # Read the constraints again with the tree built, so that port delays count from the registers' mean arrival.
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1

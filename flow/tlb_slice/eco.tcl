@@ -38,26 +38,9 @@ set_max_transition $clock_slew_target -clock_path [all_clocks]
 unset_case_analysis [get_ports scan_en]
 global_route -start_incremental
 
-# Buffer the clock port. The tree's root buffer stands 92 um from the pin, which the port's driver
-# alone reached with 138 ps of transition. The new net is a root net, so it takes the tree's rule.
-set clock_port [$block findBTerm core_clk]
-set port_box [$clock_port getBBox]
-set dbu [$block getDbUnitsPerMicron]
-set port_x [expr {double([$port_box xMin] + [$port_box xMax]) / 2 / $dbu}]
-set port_y [expr {double([$port_box yMax]) / $dbu + $core_margin}]
-set root_rule [[$clock_port getNet] getNonDefaultRule]
-insert_buffer -buffer_cell ${clock_buffer}_$primary_vt -net core_clk -location [list $port_x $port_y] \
-  -buffer_name clock_port_buffer -net_name clknet_port_core_clk
-set port_loads [[$clock_port getNet] getITerms]
-if {[llength $port_loads] != 1} {
-  error "the clock port drives [llength $port_loads] pins after buffering, not one"
-}
-set port_buffer [[lindex $port_loads 0] getInst]
-set root_net [[$port_buffer findITerm Y] getNet]
-puts "[$port_buffer getName] drives [$root_net getName]"
-$root_net setSigType CLOCK
-if {$root_rule ne "NULL"} {
-  $root_net setNonDefaultRule $root_rule
+# Buffer the clock port, which the clock tree stage does on databases built since it was added there.
+if {[[ord::get_db_block] findInst clock_port_buffer] eq "NULL"} {
+  buffer_clock_port ${clock_buffer}_$primary_vt
 }
 
 # Repair transitions that the extracted wires show, then setup and hold.
