@@ -39,7 +39,9 @@ unset_case_analysis [get_ports scan_en]
 global_route -start_incremental
 
 # Buffer the clock port, which the clock tree stage does on databases built since it was added there.
-if {[[ord::get_db_block] findInst clock_port_buffer] eq "NULL"} {
+# insert_buffer appends a number to the name that it is given.
+set port_loads [[[[ord::get_db_block] findBTerm core_clk] getNet] getITerms]
+if {[llength $port_loads] != 1 || ![string match clock_port_buffer* [[[lindex $port_loads 0] getInst] getName]]} {
   buffer_clock_port ${clock_buffer}_$primary_vt
 }
 
