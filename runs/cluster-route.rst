@@ -66,24 +66,75 @@ global route's parasitics, the worst 192.4 ps at ``place52860/A``. They are left
 Detailed route
 --------------
 
-``make cluster-route`` started from that global route on 8 threads. Its first pass took 66 minutes and 16.2 GB,
-and left 33,529 markers, most of them on M4::
+``make cluster-route`` started from that global route on 8 threads. In the first attempt, the first pass took 66
+minutes and 16.2 GB, and the second stood at 70% with 18,234 markers after nearly an hour when it was stopped. The
+stage now writes each pass's markers and stops after iteration 3, however many are left (commit 196c26b). Its
+passes, from ``build/tlb_cluster/logs/5_2_route.log``:
 
-    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
-    CutSpcTbl            0      0      0      0   1146      0    795      0    461      0    254      0
-    EOL                  0    293      0    179      0   1435      0    123      0     88      0     18
-    Metal Spacing       67    190      0    879      0   2711      0    275      0    416      0     79
-    Recheck              6   1461      0   1216      0   1263      0    532      0    299      0     43
-    Short                0    457     26    510     33   4217    118    997    104   2112     38    144
-    eolKeepOut           0   1491      0    645      0   7160      0    705      0    483      0     60
+========= ========== ============ ===================================================
+Iteration Minutes    Markers      Most common
+========= ========== ============ ===================================================
+0         51         33,529       M4: eolKeepOut 7,160, shorts 4,217, spacing 2,711
+1         73         10,146       M4: eolKeepOut 2,986, shorts 1,175, spacing 768
+2         43         7,058        not kept (the log was lost with its machine)
+3         36         491          M4: eolKeepOut 64, shorts 53, spacing 45; M3 spacing 45
+========= ========== ============ ===================================================
 
-M4 carries 332 of the 1,089 mm of wire. The resistance-aware assignment moved the band's long nets there and to
-M6, and the global route was given 90% of the tracks above M3 and reported 22.9% of M4 in use on average. The router
-writes the markers' places only at its end, so whether they crowd in the band's middle or at the slices' pins on
-their south edge is not known yet. The second pass stood at 70% with 18,234 markers after nearly an hour, and the
-route was stopped there, so the top has no routed database, GDS, sign-off run or flat timing yet.
+Where the markers are
+~~~~~~~~~~~~~~~~~~~~~
 
-A trial of the global route from the same tree held back more of the upper layers (adjustments of 0.45 on M4 and
-0.3 on M5 and M6, in place of 0.1). It was still removing overflow after 20 extra iterations and over half an hour,
-and was stopped there, so the band's nets need most of M4 and M6 for their layer assignment. The next attempt
-should find where the markers gather before it changes the capacities.
+The markers of iteration 1 (``reports/5_2_route_drc.rpt-1.rpt``) were sorted by place with a short script:
+
+- 60% of them lie in the top 10 um of the band (y from 50 to 62 um), under the slices' pins and in the bank
+  arbiters' boxes, which hang from the band's top edge. The densest 20 um columns are the collector and broadcast at
+  x = 460 um (1,225 markers) and the east end at x = 880 to 900 um (1,546).
+- 43% of the M4 markers in the band lie within 0.1 um of the centre of an M5 strap of the band's grid, where an even
+  spread would put 19%.
+
+The band's grid joins its M2 rails to the M5 straps by stacked vias at every crossing, 67,504 for each supply. Each
+leaves an M4 pad of 104 x 24 nm, one track wide, every 0.54 um along each strap. Since the rails are 0.27 um apart
+and the M4 tracks 48 nm, 416 of the band's 1,248 M4 tracks (33%) pass within the minimum spacing of such pads, every
+1.08 um along the band. A long horizontal net on those tracks cannot pass, and the pads' line ends bring the
+eolKeepOut markers. The global route counted little of this: with the pads gone (below), its M4 resource rose only
+from 2,594,490 to 2,675,440 (3%). So the global route's M4 was about a third fuller than it reported, and most so
+in the band's crowded top rows.
+
+Trial: the band's grid without M4 pads
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A copy of the flow in ``build/flow-scratch-top/pdnalt`` replaced the band's M5 straps by M3 straps (0.09 um wide, a
+pair every 4.32 um) joined to the rails by V2, with one via stack from M3 to each crossing M6 strap (``-max_rows 1
+-max_columns 1``). M4 then holds 4,616 pads for each supply, all under the M6 straps, in place of 67,504. The
+placement came out the same, and from the same stages:
+
+=============================== ===================== =====================
+Figure                          Grid as built         Trial grid
+=============================== ===================== =====================
+Global route overflow           0                     0
+Setup at SS after global route  -58.4 ps              -75.3 ps
+Hold at SS, FF                  -8.7 ps, -5.3 ps      -0.4 ps, -2.9 ps
+Markers at 90% of iteration 0  28,617 (8 threads)    12,026 (4 threads)
+=============================== ===================== =====================
+
+The trial's first pass was read at 90%, where it held less than half the markers of the grid as built at the same
+point. Its machine was shut down before the pass ended, and the trial grid's drop was not measured. Its setup at
+global route was 17 ps worse than the committed grid's and below the -60 ps that the detailed route accepts.
+
+Final stage and loss of the run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The detailed route wrote ``5_2_route.odb`` with 491 markers after 3 h 22 min: 53 M4 shorts, 34 on M3 and 21 on M2,
+the rest spacing, end-of-line and cut markers. The RTL change of commit 37c9ff1 (the walk queue's fault count)
+landed while it ran, so ``make`` would have rebuilt the top from synthesis. The final stage (fill, netlist,
+parasitics, reports, GDS and the layout picture ``doc/images/cluster_routed.png``) was therefore run by hand on that
+database, with the scripts of commit 196c26b. The machine was then shut down during the sign-off run that followed,
+and the build folder was lost with it: the routed database, its reports and the sign-off results are gone, and only
+the picture survived in the checkout. The picture shows that routed top of 196c26b, with the RTL before 37c9ff1.
+
+Changes for the next run
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+From the marker places above, the top's flow now builds the band's grid from M3 straps, as in the trial, and its
+units' placement boxes hang 5.4 um (20 rows) below the band's top, so that the rows under the slices' pins are left
+to the nets that enter and leave the slices. Both take effect from the next run of the top from synthesis, on the
+new RTL; see ``runs/runs.csv`` for its figures.

@@ -10,11 +10,15 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # rails and the band's straps
-# M5 and M6 stop at the slices, whose abstract blocks them. M7 crosses the slices and lands on their M6 straps.
+# M3 and M6 stop at the slices, whose abstract blocks them. M7 crosses the slices and lands on their M6 straps.
+# The rails reach M6 through upright M3 straps, with one via stack from M3 to M6 where they cross. Straps on M5,
+# joined to every rail by a stack, left an M4 pad every 0.54 um along each strap (67,504 a supply), which took a
+# third of the band's horizontal M4 tracks and brought most of the detailed route's M4 markers. With M3 straps M4
+# keeps about 4,600 pads a supply, all under the M6 straps.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.5
+add_pdn_stripe -grid core -layer M3 -width 0.09 -spacing 0.126 -pitch 4.32 -offset 1.5
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.504
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.0
 
@@ -27,8 +31,8 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2
 # vias
 # The cut pitches keep the V6 and V8 arrays at the deck's spacing, which the default arrays break.
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M2 M3}
+add_pdn_connect -grid core -layers {M3 M6} -max_rows 1 -max_columns 1
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}

@@ -57,7 +57,9 @@ proc unit_region {name patterns x_centre y_top} {
 # bank arbiters under their slices
 # Each bank's arbiter sits below its own slice, so that every slice's miss bus runs once along the band and each
 # arbiter taps it where it passes.
-set band_top [expr {[ord::dbu_to_microns [[[$block findInst u_slice0] getBBox] yMin]] - 1.08}]
+# The boxes hang 5.4 um (20 rows) below the band's top. Boxes that reached the top packed the units' cells under
+# the slices' pins, where every slice's buses enter: 60% of the detailed route's markers lay in the band's top 10 um.
+set band_top [expr {[ord::dbu_to_microns [[[$block findInst u_slice0] getBBox] yMin]] - 1.08 - 5.4}]
 for {set bank 0} {$bank < 8} {incr bank} {
   set box [[$block findInst u_slice$bank] getBBox]
   set x_centre [expr {[ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]}]

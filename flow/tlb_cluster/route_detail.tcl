@@ -21,10 +21,10 @@ foreach {line corner wns} [regexp -all -inline -line {^setup_wns_ps (\S+) (\S+)$
 }
 
 # route on the layers that global routing set in the database
-# The router runs three passes and then stops, however many markers are left. On 8 threads its first pass took
-# 66 minutes and left 33,529 markers, and its second had not ended after an hour, so an open-ended run does not
-# fit a working session. The markers that remain are counted in the report and by sign-off's drc. Each pass
-# writes its markers, so that their places can be read while the route runs.
+# The router stops after its iteration 3, four passes, however many markers are left. On 8 threads the grid with
+# M5 straps took 51, 73, 43 and 36 minutes for them and left 491 markers, so an open-ended run does not fit a
+# working session. The markers that remain are counted in the report and by sign-off's drc. Each pass writes its
+# markers, so that their places can be read while the route runs.
 set route_passes 3
 read_db $build/5_1_grt.odb
 detailed_route -output_drc $reports/5_2_route_drc.rpt -drc_report_iter_step 1 -droute_end_iter $route_passes \
