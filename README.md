@@ -37,10 +37,10 @@ routed and its detailed route is in progress.
 | Lookups per cycle | at least 7.9 | 8.000 | bench, `+test=workload` |
 | Walker response to wake | at most 5 cycles | 5, in the workload and over all runs | bench |
 | Slice logic cells | about 25,000 | 24,862 | slice synthesis |
-| Slice utilization | 54% | 57.0% routed at the 97.2 x 180.36 um core (53.3% placed) | slice route |
+| Slice utilization | 54% | 57.0% routed at the 97.2 x 180.36 um core | slice build of c69e58a |
 | Channels between slices | at most 12 um | 9.94 to 10.37 um | top placement |
-| SLVT share | at most 25% per level | slice 8.3% routed; top 13.7% placed | slice route, top placement |
-| Hold buffers | under 8% of slice cell area | 4.1% (3,554 buffers, 259.1 um2) | slice route |
+| SLVT share | at most 25% per level | slice 8.4% routed; top 13.7% placed | slice build of c69e58a, top placement |
+| Hold buffers | under 8% of slice cell area | 3.96% (3,395 buffers, 247.5 um2) | slice build of c69e58a |
 | Static IR drop | 0.75% slice, 2.25% top | slice 0.49% VDD, 0.54% VSS; top not run | slice sign-off |
 | Slice power | | 52.3 mW at TT on the workload, 47.8 mW of it in the SRAMs (estimate) | slice sign-off |
 | Scan shift through every chain | every chain passes; a cut chain fails | slice: 4 chains pass on the routed netlist, a cut chain 2 fails; top: 36 chains pass after its clock tree | scan shift runs |
@@ -58,11 +58,14 @@ floorplan moves to the new outline with the next build of the slice, and the out
 
 ## What is open
 
-- The top's detailed route. Its first pass left 33,529 markers, most of them on M4, after 66 minutes, and its second
-  pass stood at 70% with 18,234 markers after nearly an hour, when it was stopped (runs/cluster-route.rst). The top therefore has no routed database, GDS,
-  sign-off run, routed picture or extracted timing yet, and with them flat timing on the routed netlists, the scan
-  shift simulation of the routed top, the per-rail IR sum and the channel and SLVT checks of the routed top are not
-  run.
+- The top's routed build. Its detailed route of commit 196c26b (RTL before 37c9ff1) ended after four passes and
+  3 h 22 min with 491 markers, and its final stage ran by hand, but the machine was shut down during the sign-off
+  run that followed and the build folder was lost with it (runs/cluster-route.rst). Only the layout picture of that
+  routed top, doc/images/cluster_routed.png, remains. The top therefore has no routed database, GDS, sign-off run
+  or extracted timing now, and with them flat timing on the routed netlists, the scan shift simulation of the
+  routed top, the per-rail IR sum and the channel and SLVT checks of the routed top are not run. Commit b2a5bda
+  builds the band's grid from M3 straps and lowers the units' placement boxes; neither has run in the whole flow
+  yet, and the M3 grid's drop is not measured.
 - After global routing the top misses setup by 58.4 ps at SS on the crossbar, holds -8.7 ps at SS and -5.3 ps at FF,
   and has 425 pins over the 120 ps transition limit. No setup or slew repair runs after the tree's.
 - In shift mode the register port's reset synchronizer misses removal by 11.3 ps at SS and 12.1 ps at FF, on the
@@ -70,12 +73,11 @@ floorplan moves to the new outline with the next build of the slice, and the out
 - The top's gate-level simulation last ran on its synthesized netlist before the bench held assertions off during
   the power-on reset, and every run from seed 3 and from all ones failed there on a slice assertion at the first
   edge. One rebuilt run of `test=crossbar` from seed 3 passes with the change. The others are not run again.
-- The slice's sign-off run (`signoff run signoff/tlb_slice.toml --record`) ends OPEN: 26 checks pass and electrical
-  is open on four slew misses at SS (three on the clock root net, up to 139.9 ps against 120 ps), listed in
-  signoff/pending. The routed ECO that would fix them has not finished its detailed route, and FF hold is +8.2 ps,
-  under the flow's 12 ps margin for flat timing and the B0 stepping.
+- The slice's sign-off run on the build of commit c69e58a (`signoff run signoff/tlb_slice.toml -j 8 --record`, 14
+  minutes) ends OPEN: 26 checks pass and electrical is open on nine slew misses at SS, the worst 136.1 ps at
+  place5446/A against 120 ps, listed in signoff/pending. Setup is +21.2 ps and hold +7.9 ps at FF, under the flow's
+  12 ps margin for flat timing and the B0 stepping. Its detailed route took 7 passes and ended with no markers.
 - The slice's utilization is 3 points over its target at the trial outline, as above, so `make targets` fails on it.
-- The slice's detailed route takes about three hours, which the wider outline should shorten.
 - The scan shift simulation never lowers `scan_en`, so capture is not simulated.
 - One of the top's control mutants survives: the reset of a slice's second request register (`req1_valid` in
   `u_slice4`) stuck inactive. That register reloads from the first stage at every edge, and each slice's reset lasts
