@@ -366,10 +366,11 @@ Its scan netlist takes 5,228 um2 of cells. With 10% for repair and hold buffers 
 utilization needs 17,400 um2 of core, so the core is 97.2 x 180.36 um. The placed slice is at 53.3%.
 
 *RTL freeze.* The RTL is frozen at commit 99600d4. A later change to rtl/ needs a reason from a report, a review
-finding or a failing test, named in its commit message. The routed slice at this outline reaches 57.0%, because the
-clock tree, repair and 3,554 hold buffers took the cell area 20% over the scan netlist, twice the allowance. The
-outline that 54% gives with the routed area (9,993 um2 of cells, taps and SRAMs) is a core of 102.816 x 180.36 um in a
-die of 107.136 x 184.68 um. The floorplan moves to that outline, and it is fixed, with the next build of the slice.
+finding or a failing test, named in its commit message. The first routed slice, at the trial outline, reached 57.0%,
+because the clock tree, repair and 3,554 hold buffers took the cell area 20% over the scan netlist, twice the
+allowance. The allowance is therefore 20%, and (5,228 x 1.2 + 3,675) / 0.54 = 18,424 um2 over 180.36 um gives a
+width of 102.15 um. On the 0.432 um grid the outline is fixed at a core of 102.384 x 180.36 um, in a die of 106.704 x
+184.68 um.
 
 *Height.* The tag column stacks four 42 um SRAMs to 168 um. A gap of about 1 um between neighbours, and about 4.5 um
 at each end for the core margin and the rows along the pin edges, bring the column to 180 um. At 170 um only 2 um

@@ -9,7 +9,7 @@ set target_top_layer M6
 set target_pin_layer M5
 set target_supply_layer M6
 set target_chains 4
-set outline_core {97.2 180.36}
+set outline_core {102.384 180.36}
 set chain_length_spread 4
 
 set odb [expr {[info exists ::env(SLICE_CHECK_ODB)] ? $::env(SLICE_CHECK_ODB) : "$build/3_place.odb"}]

@@ -28,7 +28,7 @@ set hold_buffer_limit 8.0
 set utilization_target 54.0
 set utilization_tolerance 3.0
 # outline fixed at RTL freeze, in um
-set slice_core {97.2 180.36}
+set slice_core {102.384 180.36}
 
 # read the database
 if {$level ni {slice top}} {

@@ -164,6 +164,12 @@ tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_$primary_vt -e
 set end_cap_width [[$db findMaster TAPCELL_ASAP7_75t_$primary_vt] getWidth]
 set hold_buffer [$db findMaster BUFx2_ASAP7_75t_$primary_vt]
 set hold_buffer_area [expr {double([$hold_buffer getWidth]) * [$hold_buffer getHeight] / $dbu / $dbu}]
+set taps {}
+foreach inst [$block getInsts] {
+  if {[string match TAPCELL* [[$inst getMaster] getName]]} {
+    lappend taps $inst
+  }
+}
 foreach inst [concat $tag_srams $east_srams] {
   set inputs 0
   foreach mterm [[$inst getMaster] getMTerms] {
@@ -184,7 +190,26 @@ foreach inst [concat $tag_srams $east_srams] {
     set x1 [expr {[$box xMin] - round($keepout * $dbu)}]
     set x2 [expr {round($row_end * $dbu) - $end_cap_width}]
   }
-  odb::dbBlockage_create $block $x1 [$box yMin] $x2 [$box yMax]
+
+  # Leave the tap columns out of the strip, since a tap inside a placement blockage fails the legality check.
+  set cuts {}
+  foreach tap $taps {
+    set tap_box [$tap getBBox]
+    if {[$tap_box xMax] > $x1 && [$tap_box xMin] < $x2 && [$tap_box yMax] > [$box yMin] && [$tap_box yMin] < [$box yMax]} {
+      lappend cuts [list [$tap_box xMin] [$tap_box xMax]]
+    }
+  }
+  set start $x1
+  foreach cut [lsort -unique -integer -index 0 $cuts] {
+    lassign $cut cut_left cut_right
+    if {$cut_left > $start} {
+      odb::dbBlockage_create $block $start [$box yMin] $cut_left [$box yMax]
+    }
+    set start [expr {max($start, $cut_right)}]
+  }
+  if {$x2 > $start} {
+    odb::dbBlockage_create $block $start [$box yMin] $x2 [$box yMax]
+  }
   puts [format "%s: %d inputs, keep-out %.3f um on the pin edge" [$inst getName] $inputs $keepout]
 }
 

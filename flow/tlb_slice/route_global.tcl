@@ -37,6 +37,12 @@ global_route -end_incremental -congestion_report_file $reports/5_1_congestion_re
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+
+# Repair transitions again: the hold buffers load the nets that repair_design had already sized. In the build of
+# commit c69e58a, 9 inputs of placement repair buffers ended at 133 to 136 ps at SS against the 120 ps limit. Then
+# repair hold once more for what the new buffers moved.
+repair_design
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair_timing.rpt

@@ -6,7 +6,9 @@ set constraints [expr {[info exists ::env(SLICE_SDC)] ? $::env(SLICE_SDC) : "con
 
 # floorplan
 set utilization 0.54
-set repair_allowance 0.10
+# The clock tree, repair and hold buffers took the cell area from 5,228 um2 in the scan netlist to 6,257.5 um2
+# (+20%) in the routed slice of commit c69e58a, so the allowance is 20%. It gives a core of 102.816 x 180.36 um.
+set repair_allowance 0.20
 set core_height 180.36
 set core_margin 2.16
 set sram_column_start 4.32
