@@ -100,6 +100,7 @@ $(eval $(call slice_stamp,cts,$(SLICE_TCL_BACKEND) flow/tlb_slice/cts.tcl script
 $(eval $(call slice_stamp,grt,$(SLICE_TCL_BACKEND) flow/tlb_slice/route_global.tcl $(SLICE_SDC_FUNC)))
 $(eval $(call slice_stamp,route,$(SLICE_TCL_BACKEND) flow/tlb_slice/route_detail.tcl))
 $(eval $(call slice_stamp,eco,$(SLICE_TCL_BACKEND) flow/tlb_slice/extract.tcl flow/tlb_slice/eco.tcl $(SLICE_SDC_FUNC)))
+$(eval $(call slice_stamp,swap,$(SLICE_TCL_BACKEND) flow/tlb_slice/extract.tcl flow/tlb_slice/swap.tcl $(SLICE_SDC_FUNC)))
 $(eval $(call slice_stamp,final,$(SLICE_TCL_BACKEND) flow/tlb_slice/final.tcl flow/tlb_slice/final_report.tcl scripts/clock_report.tcl $(SLICE_SDC_FUNC)))
 $(eval $(call slice_stamp,views,$(SLICE_TCL_COMMON) flow/tlb_slice/views.tcl constraints/tlb_slice.views.sdc))
 
@@ -123,8 +124,13 @@ $(SLICE_BUILD)/5_3_eco.odb: $(SLICE_BUILD)/5_2_route.odb $(SLICE_BUILD)/stamps/e
 	export SLICE_EXTRACT_STAGE=5_2_route; $(call slice_run,flow/tlb_slice/extract.tcl,5_2_extract)
 	$(call slice_run,flow/tlb_slice/eco.tcl,5_3_eco)
 
+# threshold swap on the extracted routed database
+$(SLICE_BUILD)/5_3_swap.odb: $(SLICE_BUILD)/5_2_route.odb $(SLICE_BUILD)/stamps/swap.sha
+	export SLICE_EXTRACT_STAGE=5_2_route; $(call slice_run,flow/tlb_slice/extract.tcl,5_2_extract)
+	$(call slice_run,flow/tlb_slice/swap.tcl,5_3_swap)
+
 # fill, netlist, parasitics and reports
-$(SLICE_BUILD)/6_final.odb: $(SLICE_BUILD)/5_2_route.odb $(SLICE_BUILD)/stamps/final.sha
+$(SLICE_BUILD)/6_final.odb: $(SLICE_BUILD)/5_3_swap.odb $(SLICE_BUILD)/stamps/final.sha
 	$(call slice_run,flow/tlb_slice/final.tcl,6_final)
 	$(call slice_run,flow/tlb_slice/final_report.tcl,6_report)
 	export SLICE_CLOCK_STAGE=6_final; $(call slice_run,scripts/clock_report.tcl,6_clock_report)
@@ -158,10 +164,11 @@ $(SLICE_VIEWS)/.routed: $(SLICE_BUILD)/6_final.odb $(SLICE_BUILD)/stamps/views.s
 	$(call slice_views,6_final)
 	touch $@
 
-.PHONY: slice-cts slice-grt slice-route slice-eco slice-final slice-gds slice-abstract slice-abstract-placed slice-clock-report
+.PHONY: slice-cts slice-grt slice-route slice-swap slice-eco slice-final slice-gds slice-abstract slice-abstract-placed slice-clock-report
 slice-cts: $(SLICE_BUILD)/4_cts.odb
 slice-grt: $(SLICE_BUILD)/5_1_grt.odb
 slice-route: $(SLICE_BUILD)/5_2_route.odb
+slice-swap: $(SLICE_BUILD)/5_3_swap.odb
 slice-eco: $(SLICE_BUILD)/5_3_eco.odb
 slice-final: $(SLICE_BUILD)/6_final.odb
 slice-gds: $(SLICE_BUILD)/6_final.gds

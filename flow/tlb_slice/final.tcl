@@ -4,7 +4,7 @@ source flow/load.tcl
 source flow/tlb_slice/settings.tcl
 source flow/tlb_slice/backend.tcl
 
-load_stage $build/5_2_route.odb $repair_corners
+load_stage $build/5_3_swap.odb $repair_corners
 set block [ord::get_db_block]
 set reports $build/reports
 
