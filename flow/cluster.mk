@@ -3,7 +3,7 @@
 CLUSTER_BUILD := build/tlb_cluster
 CLUSTER_CONFIG := flow/tlb_cluster/config.mk
 CLUSTER_JSON := designs/tlb_cluster.json
-CLUSTER_THREADS ?= 4
+CLUSTER_THREADS ?= 8
 CLUSTER_RTL_FILES ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(CLUSTER_JSON) 2>/dev/null)
 
 # The slice is read as its Liberty cell, so its own RTL (the slice, its units and its SRAM wrappers) stays out of
@@ -102,8 +102,9 @@ $(CLUSTER_BUILD)/4_cts.odb: $(CLUSTER_BUILD)/3_place.odb $(CLUSTER_BUILD)/stamps
 	export CLUSTER_CLOCK_STAGE=4_cts; $(call cluster_run,flow/tlb_cluster/clock_report.tcl,4_clock_report)
 
 # global and detailed routing
-# Detailed routing runs on 8 threads. The router's result depends on the thread count, so it is fixed here.
-CLUSTER_ROUTE_THREADS ?= 8
+# Detailed routing runs on 12 threads, which leaves three cores of the build machine to the slice's checks. The
+# router's result depends on the thread count, so it is fixed here.
+CLUSTER_ROUTE_THREADS ?= 12
 $(CLUSTER_BUILD)/5_1_grt.odb: $(CLUSTER_BUILD)/4_cts.odb $(CLUSTER_BUILD)/stamps/grt.sha
 	$(call cluster_run,flow/tlb_cluster/route_global.tcl,5_1_grt)
 

@@ -16,6 +16,11 @@ file mkdir $reports
 # and took setup from -49 to -266 ps.
 estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode}]
+
+# Routed clock nets move the tree's arrivals. In a trial on views of the slice's global route, a repair to the
+# flow's 12 ps on the placement estimate left scan paths at -14.1 ps at SS and -6.9 ps at FF after the global
+# route, so the margin here is 30 ps.
+set hold_margin 30
 set_case_analysis 0 [get_ports test_mode]
 
 # give scan_en the shift mode's hold budget on both clocks
@@ -25,7 +30,18 @@ foreach clock {core_clk reg_clk} {
   set_input_delay {*}[at_mean_arrival $clock] -min 0 -add_delay [get_ports scan_en]
 }
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -allow_setup_violations
-set_case_analysis 0 [get_ports scan_en]
+
+# repair the resets' release in shift
+# The tester drives both reset pins straight to the registers in shift, where the register port's reset missed
+# removal by 11 to 12 ps after the tree. The functional constraints cut every hold check from the reset pins, so
+# the shift mode's case and budget are set for this repair alone.
+set_case_analysis 1 [get_ports test_mode]
+unset_path_exceptions -hold -from [get_ports {core_rst_n reg_rst_n}]
+set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports core_rst_n]
+set_input_delay {*}[at_mean_arrival reg_clk] -min 0 [get_ports reg_rst_n]
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -allow_setup_violations
+set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 
 # route signals on M2 to M7 and clocks from M4 up
@@ -42,6 +58,13 @@ dict for {layer adjustment} $routing_adjustments {
 pin_access
 global_route -congestion_iterations 100 -resistance_aware -critical_nets_percentage 10 \
   -congestion_report_file $reports/5_1_congestion.rpt -verbose
+
+# swap threshold voltages on the failing paths
+# Only the threshold voltage changes, so each cell keeps its footprint and pins, and the route stands. Sizing or
+# buffering here would need an incremental route, which undid the layer assignment above. With the band's M3
+# straps the route read -75.3 ps at SS, below the detailed route's floor.
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -skip_last_gasp
 
 # check antennas
 # ASAP7's technology LEF has no antenna rules, so this only confirms that nothing is found.
