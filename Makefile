@@ -12,6 +12,7 @@ all: ci
 -include flow/cluster.mk
 -include flow/checks.mk
 -include tests/scan/scan.mk
+-include tests/mutants/mutants.mk
 -include model/murphi/model.mk
 
 # function checks of both levels
@@ -39,7 +40,7 @@ cluster-early-synth: slice-abstract-placed
 	$(SIGNOFF) run signoff/tlb_cluster.toml --early build/tlb_cluster/1_synth.v --out build/ci/cluster-early
 
 # landing checks: the function checks beside the flow, which runs the slice through placement
-ci-function: lock function-cluster function-slice fourstate
+ci-function: lock function-cluster function-slice fourstate mutant-proofs
 
 ci-flow: slice-ci cluster-early-synth
 
