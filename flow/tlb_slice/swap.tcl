@@ -10,6 +10,8 @@ foreach corner $repair_corners {
 }
 set ::clock_tree_built 1
 read_constraints $constraints
+set block [ord::get_db_block]
+set db [ord::get_db]
 
 # report the routed timing
 proc report_corners {corners} {
@@ -20,17 +22,25 @@ proc report_corners {corners} {
 }
 report_corners $repair_corners
 
-# swap thresholds on the failing paths
-# Only the threshold changes. The three flavors of a cell share their footprint, pins and metal, so the wires and
-# their parasitics stay as routed and no cell moves. Buffering or sizing here would need another detailed route.
-# The router's database callback crashes on a master swap unless an incremental global route is open.
-set_routing_layers -signal ${bottom_routing_layer}-${top_routing_layer} -clock M4-${top_routing_layer}
-dict for {layer adjustment} $routing_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
+# swap the picked cells
+# The three flavors of a cell share their footprint, pins and metal, so the wires and their parasitics stay as
+# routed and no cell moves.
+set swaps [open $build/reports/5_3_swaps.txt]
+set count 0
+foreach line [split [string trim [read $swaps]] "\n"] {
+  if {$line eq ""} {
+    continue
+  }
+  lassign $line name master_name
+  set inst [$block findInst $name]
+  set master [$db findMaster $master_name]
+  if {$inst eq "NULL" || $master eq "NULL" || ![$inst swapMaster $master]} {
+    error "cannot swap $name to $master_name"
+  }
+  incr count
 }
-global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -skip_last_gasp
-global_route -end_incremental
+close $swaps
+puts "$count cells swapped"
 report_corners $repair_corners
 
 save_stage $build/5_3_swap.odb
