@@ -13,3 +13,4 @@ top clock tree on the routed slice's views,tlb_cluster,clock tree (placement par
 top global route with stock layer assignment (stopped in setup repair),tlb_cluster,global route,4c5b752,-0.2753,-51.6610,-0.0881,0,,,cluster-route.rst
 top global route with resistance-aware layer assignment after hold repair,tlb_cluster,global route,b927595,-0.0584,-1.1262,-0.0087,0,,,cluster-route.rst
 slice rebuilt with the clock port buffer in its tree stage,tlb_slice,final (extracted),c69e58a,0.0212,0.0,0.0079,0,0,9921,slice-route.rst
+slice at the fixed outline with a threshold swap after routing,tlb_slice,final (extracted),d20a881,0.0107,0.0,0.0042,0,0,9962,slice-route.rst

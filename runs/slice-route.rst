@@ -124,6 +124,64 @@ hold buffers took the cell area from 5,228 um2 in the scan netlist to 6,257.5 um
 the routed slice is at 57.0%. The outline that gives 54% with the routed cell area
 (9,993 um2 of cells, taps and SRAMs) is 102.816 x 180.36 um, on the 0.432 um grid. That is not built yet.
 
+Build at the fixed outline
+--------------------------
+
+The slice was built again from synthesis with the scripts of commit d20a881 (``make slice-abstract slice-gds``, 8
+threads, 75 minutes through the detailed route and 7 minutes for the threshold swap and what follows it). Three
+changes took effect:
+
+- The repair allowance is 20%, so the core is 102.384 x 180.36 um (die 106.704 x 184.68 um). The first attempt
+  stopped in repair with ``[WARNING DPL-0004] Placed in rows check failed (234)``: a tap column of the wider core
+  fell inside the data SRAMs' pin-edge keep-out, and the taps counted as cells in a blockage. The keep-outs now
+  leave the tap columns out.
+- The global route stage repairs transitions again after hold repair. It found 34 slew violations there, on nets
+  that the 430 hold buffers had loaded, and added 61 buffers.
+- A threshold swap runs on the extracted routed database (``5_3_swap``) before the final stage. The three flavors
+  of an ASAP7 cell have the same footprint, pins and metal in the kit's LEF, so a swap changes no wire. The first
+  version ran ``repair_timing -sequence vt_swap`` on the routed database. It crashed in the router's database
+  callback (``grt::GlobalRouter::addDirtyNet``, signal 11) unless an incremental global route was held open, and
+  with one open it took the wires off every net of the swapped cells: sign-off's lvs then failed with ``20 of 38727
+  nets open``, all on the 10 swapped cells. The stage now picks the swaps in one session and makes them through odb
+  in a second, on the database as routed. The final database has the same 8 unwired nets as the routed one (the
+  supplies and six unconnected SRAM outputs).
+
+================================== ===================== ===================== ==============================
+Figure                             Global route          Detailed route        Final, after the swap
+================================== ===================== ===================== ==============================
+setup WNS at SS                    +2.8 ps               -1.1 ps               +10.7 ps, TNS 0
+setup WNS at FF                    +121.1 ps             +126.8 ps             +126.8 ps
+hold, worst at SS                  +20.2 ps              +20.8 ps              +20.8 ps
+hold, worst at FF                  +12.0 ps              +4.2 ps               +4.2 ps
+overflow or DRC markers            0                     0 after 7 passes      --
+================================== ===================== ===================== ==============================
+
+The detailed route took 59 minutes: 10,201, 1,328, 701, 18, 1, 1 and 0 markers after its passes. The swap moved
+10 cells to a faster flavor, all of them hold buffers (``BUFx2`` to SLVT), and took setup from -1.1 to +10.7 ps at
+SS with hold unchanged at both corners. From ``reports/6_summary.txt``: 38,128 cells, 3,834 of them hold buffers (279.5 um2, 4.45% of the cell area), 8.4% SLVT, utilization 54.3%, and no slew,
+capacitance or fanout miss. The flops' mean clock insertion at SS is 307.4 ps with 120.1 ps of skew
+(``logs/6_clock_report.log``).
+
+Hold at FF fell from +12.0 ps on the global route to +4.2 ps extracted. It stays positive, but it is under the
+flow's 12 ps margin for flat timing and the B0 stepping, and only a repair with another detailed route can add
+buffers.
+
+Sign-off of the build at the fixed outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/tlb_slice.toml -j 4 --record`` on this build ended ``SIGNOFF OPEN tlb_slice (not signed off):
+26 passed; open: slack``. The slews of the earlier builds are gone (worst 100.4 ps at SS), lvs and drc pass, and
+the static drop is 0.49% on VDD and 0.54% on VSS. Hold in shift misses on nine scan-enable paths::
+
+    fail hold/shift/TT: -0.006205 ns (at least 0), scan_en to u_fill_receive.bcast0_vpn[35]$_DFF_P_/SE; 9 of 23390 endpoints miss
+    fail hold/shift/FF: -0.009151 ns (at least 0), scan_en to u_fill_receive.bcast0_vpn[35]$_DFF_P_/SE; 9 of 23390 endpoints miss
+
+The shift SDC budgets ``scan_en`` against the mean clock arrival, and the gated ``bcast0`` clock of those registers
+arrives 37 ps after it. The hold repairs of the flow run on the functional SDC, which holds ``scan_en`` at 0 and
+gives it no input delay, so its paths were never repaired. The earlier builds passed on the same paths by their
+placement. The two items stand in the pending list, and the fix, a hold repair with the shift budget on
+``scan_en``, waits for the next build of both levels.
+
 Not run
 -------
 

@@ -26,23 +26,23 @@ routed and its detailed route is in progress.
 |---|---|---|---|
 | Setup uncertainty | 38 ps | 38 ps in every SDC | constraints/ |
 | Hold uncertainty | 5 ps | 5 ps in every SDC | constraints/ |
-| Max transition, data | 120 ps (B0: 90 ps) | slice: 4 pins over 120 ps at SS, worst 139.9 ps; top: 425 pins over 120 ps after global route, worst 192.4 ps | slice sign-off, top global route |
+| Max transition, data | 120 ps (B0: 90 ps) | slice: none over, worst 100.4 ps at SS; top: 425 pins over 120 ps after global route, worst 192.4 ps | slice sign-off of d20a881, top global route |
 | Port budgets | SM 550/500 ps, PA 625 ps, walker and fault 450 ps, register 2 ns | as locked, in the top's SDC | constraints/ |
-| Slice setup at SS | WNS >= 0 | +12.4 ps, TNS 0, extracted; sign-off slack passes in both modes | slice route, slice sign-off |
-| Slice sign-off | SIGNOFF PASS | OPEN: 26 checks pass, electrical open (4 slews at SS) | slice sign-off |
-| Slice hold | >= 0 at SS and FF | +22.6 ps at SS, +8.2 ps at FF, extracted | slice route |
+| Slice setup at SS | WNS >= 0 | +10.7 ps, TNS 0, extracted, after 10 threshold swaps | slice build of d20a881 |
+| Slice sign-off | SIGNOFF PASS | OPEN: 26 checks pass, slack open (shift hold on 9 scan-enable paths) | slice sign-off of d20a881 |
+| Slice hold | >= 0 at SS and FF | func: +20.8 ps at SS, +4.2 ps at FF, extracted; shift: -6.2 ps at TT, -9.2 ps at FF on 9 scan-enable paths | slice build and sign-off of d20a881 |
 | Top setup WNS at SS | >= -60 ps at placement | -71.0 ps with ideal clocks; -104.9 ps after the tree; -58.4 ps after global route | top placement, top clock tree and global route |
 | Top hold | >= 0 at SS and FF | -8.7 ps at SS, -5.3 ps at FF after global route | top global route |
 | VA to PA on a hit | at most 5 cycles | 3 | bench, `+test=workload` |
 | Lookups per cycle | at least 7.9 | 8.000 | bench, `+test=workload` |
 | Walker response to wake | at most 5 cycles | 5, in the workload and over all runs | bench |
 | Slice logic cells | about 25,000 | 24,862 | slice synthesis |
-| Slice utilization | 54% | 57.0% routed at the 97.2 x 180.36 um core | slice build of c69e58a |
+| Slice utilization | 54% | 54.3% routed at the 102.384 x 180.36 um core | slice build of d20a881 |
 | Channels between slices | at most 12 um | 9.94 to 10.37 um | top placement |
-| SLVT share | at most 25% per level | slice 8.4% routed; top 13.7% placed | slice build of c69e58a, top placement |
-| Hold buffers | under 8% of slice cell area | 3.96% (3,395 buffers, 247.5 um2) | slice build of c69e58a |
-| Static IR drop | 0.75% slice, 2.25% top | slice 0.49% VDD, 0.54% VSS; top not run | slice sign-off |
-| Slice power | | 52.3 mW at TT on the workload, 47.8 mW of it in the SRAMs (estimate) | slice sign-off |
+| SLVT share | at most 25% per level | slice 8.4% routed; top 13.7% placed | slice build of d20a881, top placement |
+| Hold buffers | under 8% of slice cell area | 4.45% (3,834 buffers, 279.5 um2) | slice build of d20a881 |
+| Static IR drop | 0.75% slice, 2.25% top | slice 0.49% VDD, 0.54% VSS; top not run | slice sign-off of d20a881 |
+| Slice power | | 52.4 mW at TT on the workload, 47.8 mW of it in the SRAMs (estimate) | slice sign-off of d20a881 |
 | Scan shift through every chain | every chain passes; a cut chain fails | slice: 4 chains pass on the routed netlist, a cut chain 2 fails; top: 36 chains pass after its clock tree | scan shift runs |
 | Coverage | 90% lines and branches | top 100% lines, 99.6% branches; slice 100% and 100% | `signoff --only coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | top 30 of 30 and 19 of 20; slice 30 of 30 and 20 of 20 | `signoff --only mutants` |
@@ -52,9 +52,11 @@ routed and its detailed route is in progress.
 The RTL is frozen at commit 99600d4. Later changes to rtl/ need a reason from a report, a review finding or a
 failing test. One change has been made since: `FAULTS` now counts a faulted walker response to a stale walk, as the
 register table states, after the bench's `+test=stale_fault` read 0 for such a response where 1 was expected. The
-walk queue has one more flop for it. The top's layout in build/ predates the change until the top is built again. The outline that 54% utilization gives with the routed slice's area is a core of 102.816 x 180.36 um
-(die 107.136 x 184.68 um). The slice was routed at the trial outline of 97.2 x 180.36 um and reached 57.0%, so the
-floorplan moves to the new outline with the next build of the slice, and the outline is fixed from then on.
+walk queue has one more flop for it.
+
+The slice's outline is fixed at a core of 102.384 x 180.36 um in a die of 106.704 x 184.68 um, which 54% gives
+with 20% of the scan netlist's cell area allowed for the clock tree, repair and hold buffers (commit 94a63c7). The
+routed slice is at 54.3% there.
 
 ## What is open
 
