@@ -178,8 +178,8 @@ the static drop is 0.49% on VDD and 0.54% on VSS. Hold in shift misses on nine s
 
 The shift SDC budgets ``scan_en`` against the mean clock arrival, and the gated ``bcast0`` clock of those registers
 arrives 37 ps after it. The hold repairs of the flow run on the functional SDC, which holds ``scan_en`` at 0 and
-gives it no input delay, so its paths were never repaired. The earlier builds passed on the same paths by their
-placement. The two items stand in the pending list, and the fix, a hold repair with the shift budget on
+gives it no input delay, so its paths were never repaired. The sign-off runs of the earlier builds passed slack in
+both modes. The two items stand in the pending list, and the fix, a hold repair with the shift budget on
 ``scan_en``, waits for the next build of both levels.
 
 Not run

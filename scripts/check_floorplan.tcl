@@ -63,8 +63,11 @@ foreach inst [$block getInsts] {
 }
 set core [$block getCoreArea]
 set percent [expr {100.0 * $used / ([$core dx] * double([$core dy]))}]
-outcome [expr {abs($percent - $target_utilization) <= $utilization_tolerance}] \
-  [format "utilization %.1f%%, target %.0f%% +- %.0f" $percent $target_utilization $utilization_tolerance]
+# The placed slice has yet to get its clock tree and hold buffers, for which the outline leaves 20% of the cell
+# area, so only the band's upper bound applies here. check_targets.tcl holds the routed slice to the whole band.
+outcome [expr {$percent <= $target_utilization + $utilization_tolerance}] \
+  [format "utilization %.1f%% before the clock tree and hold buffers, target %.0f%% +- %.0f when routed" \
+  $percent $target_utilization $utilization_tolerance]
 
 # SRAM orientation: tag SRAMs mirrored with pins east, data and micro-TLB SRAMs pins west
 puts "SRAM orientation and keep-outs"
@@ -76,28 +79,36 @@ foreach inst $srams {
   set wanted [expr {$master eq "fakeram7_256x34" ? "east" : "west"}]
   outcome [expr {$pin_side eq $wanted}] "$name ($master) [$inst getOrient], pins face $pin_side"
 
-  # find a blockage over free rows along the pin edge
+  # find blockages over free rows along the pin edge
+  # A tap column may cut the keep-out, so its pieces are joined outward from the edge across gaps under 1 um.
   set box [$inst getBBox]
-  set found 0
+  set pieces {}
   foreach blockage $blockages {
     set area [$blockage getBBox]
     set edge_gap [expr {$pin_side eq "east" ? [$area xMin] - [$box xMax] : [$box xMin] - [$area xMax]}]
-    if {[$area yMin] <= [$box yMin] && [$area yMax] >= [$box yMax] && $edge_gap >= 0 && $edge_gap < 1000} {
-      set width [expr {double([$area getDX]) / $dbu}]
-      set rows 0
-      foreach row [$block getRows] {
-        set row_box [$row getBBox]
-        if {[$row_box xMin] < [$area xMax] && [$area xMin] < [$row_box xMax] \
-            && [$row_box yMin] < [$area yMax] && [$area yMin] < [$row_box yMax]} {
-          incr rows
-        }
-      }
-      set found [expr {$width >= $keepout_min_width - $macro_halo && $rows > 0}]
-      if {$found} {
-        break
+    if {[$area yMin] <= [$box yMin] && [$area yMax] >= [$box yMax] && $edge_gap >= 0} {
+      lappend pieces [list $edge_gap [$area getDX] $area]
+    }
+  }
+  set reach $dbu
+  set width 0.0
+  set rows 0
+  foreach piece [lsort -integer -index 0 $pieces] {
+    lassign $piece edge_gap piece_width area
+    if {$edge_gap >= $reach} {
+      break
+    }
+    set width [expr {$width + double($piece_width) / $dbu}]
+    set reach [expr {$edge_gap + $piece_width + $dbu}]
+    foreach row [$block getRows] {
+      set row_box [$row getBBox]
+      if {[$row_box xMin] < [$area xMax] && [$area xMin] < [$row_box xMax] \
+          && [$row_box yMin] < [$area yMax] && [$area yMin] < [$row_box yMax]} {
+        incr rows
       }
     }
   }
+  set found [expr {$width >= $keepout_min_width - $macro_halo && $rows > 0}]
   outcome $found "$name keep-out on its pin edge, over free rows"
 }
 
