@@ -138,3 +138,53 @@ From the marker places above, the top's flow now builds the band's grid from M3 
 units' placement boxes hang 5.4 um (20 rows) below the band's top, so that the rows under the slices' pins are left
 to the nets that enter and leave the slices. Both take effect from the next run of the top from synthesis, on the
 new RTL; see ``runs/runs.csv`` for its figures.
+
+Build on the slice at its fixed outline
+---------------------------------------
+
+The top was built again from synthesis on the routed slice's views of commit d20a881, with the stage scripts of
+commit 353ed09: ``make cluster-route``, 8 threads for each stage and 12 for the detailed route. The slice's
+abstract is now 106.704 x 184.68 um, so the die is 974.592 x 252.18 um (933.1 um before).
+
+Trial on views of the slice's global route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+While the slice routed, the top ran through its global route in ``build/scratch-top`` on views written from the
+slice's global route with a propagated clock, and with the stage scripts before 353ed09. It showed what that commit
+changes:
+
+- Setup at SS was +1.0 ps after the global route, where the committed M3-strap grid had read -75.3 ps on the
+  narrower die. A threshold swap of 26 cells (``repair_timing -sequence vt_swap``) took it to +8.9 ps. The swap keeps
+  every footprint and pin, so it needs no incremental route, and every net kept its guides (checked on the saved
+  database).
+- Hold, repaired to 12 ps on the placement estimate, read -14.1 ps at SS and -6.9 ps at FF after the global route,
+  on scan paths whose capture clocks the routed clock nets had delayed by up to 125 ps against their launch. The
+  stage now repairs to 30 ps before routing.
+
+Clock tree and global route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Placement ended at -210.1 ps on the crossbar grant with ideal clocks (``logs/3_5_report.log``). After the tree and
+its repair, setup was -199.2 ps at SS on the placement estimate, with 4,071 hold buffers. The slices' flops come
+within 12.1 ps of the top's at SS and 2.2 ps at FF (``logs/4_clock_report.log``):
+
+=================== ======= ============= ============= ============= =============
+Sinks of core_clk   Count   SS mean ps    SS skew ps    FF mean ps    FF skew ps
+=================== ======= ============= ============= ============= =============
+flops               4,173   792.6         307.2         467.4         202.5
+clock gates         64      701.0         152.5         414.6         84.0
+slice clock pins    8       446.8         53.8          263.9         31.7
+=================== ======= ============= ============= ============= =============
+
+The global route stage added 6,264 hold buffers to the 30 ps margin, and 4 more on 3 endpoints in the shift-mode
+reset repair that followed. From ``reports/5_1_grt_summary.txt`` and the stage's log:
+
+=============================== =====================
+Figure                          Global route
+=============================== =====================
+Overflow                        0 (13.9% of the resources in use)
+Setup at SS                     -12.2 ps, TNS -29.6 ps, after 113 threshold swaps
+Setup at FF                     +279.9 ps
+Hold at SS, FF                  +0.8 ps, -0.1 ps
+Pins over 120 ps                52, worst 148.3 ps
+=============================== =====================

@@ -5,8 +5,8 @@ hardened slice (`tlb_slice`, placed eight times as `u_slice0` to `u_slice7`) wit
 19-entry pending-miss table and one bank of the shared 4-way L2 TLB of 8 x 1,024 entries. The shared logic in a
 band south of the slices joins them with a crossbar for misses, broadcasts fills, faults, invalidations and replays
 to every slice in one order, and talks to the page walker, the fault handler and a register port. The design is
-built on ASAP7 at 800 MHz with 64 SRAMs. The slice is routed; the top has its clock tree and global route. Neither
-level is signed off.
+built on ASAP7 at 800 MHz with 64 SRAMs. The slice is routed at its fixed outline; the top has its clock tree and
+global route. Neither level is signed off.
 
 ![Placed cluster](doc/images/cluster_placed.png)
 
@@ -26,20 +26,20 @@ routed and its detailed route is in progress.
 |---|---|---|---|
 | Setup uncertainty | 38 ps | 38 ps in every SDC | constraints/ |
 | Hold uncertainty | 5 ps | 5 ps in every SDC | constraints/ |
-| Max transition, data | 120 ps (B0: 90 ps) | slice: none over, worst 100.4 ps at SS; top: 425 pins over 120 ps after global route, worst 192.4 ps | slice sign-off of d20a881, top global route |
+| Max transition, data | 120 ps (B0: 90 ps) | slice: none over, worst 100.4 ps at SS; top: 52 pins over 120 ps after global route, worst 148.3 ps | slice sign-off of d20a881, top build on it |
 | Port budgets | SM 550/500 ps, PA 625 ps, walker and fault 450 ps, register 2 ns | as locked, in the top's SDC | constraints/ |
 | Slice setup at SS | WNS >= 0 | +10.7 ps, TNS 0, extracted, after 10 threshold swaps | slice build of d20a881 |
 | Slice sign-off | SIGNOFF PASS | OPEN: 26 checks pass, slack open (shift hold on 9 scan-enable paths) | slice sign-off of d20a881 |
 | Slice hold | >= 0 at SS and FF | func: +20.8 ps at SS, +4.2 ps at FF, extracted; shift: -6.2 ps at TT, -9.2 ps at FF on 9 scan-enable paths | slice build and sign-off of d20a881 |
-| Top setup WNS at SS | >= -60 ps at placement | -71.0 ps with ideal clocks; -104.9 ps after the tree; -58.4 ps after global route | top placement, top clock tree and global route |
-| Top hold | >= 0 at SS and FF | -8.7 ps at SS, -5.3 ps at FF after global route | top global route |
+| Top setup WNS at SS | >= -60 ps at placement | -210.1 ps with ideal clocks; -199.2 ps after the tree; -12.2 ps after global route | top build on the slice of d20a881 |
+| Top hold | >= 0 at SS and FF | +0.8 ps at SS, -0.1 ps at FF after global route | top build on the slice of d20a881 |
 | VA to PA on a hit | at most 5 cycles | 3 | bench, `+test=workload` |
 | Lookups per cycle | at least 7.9 | 8.000 | bench, `+test=workload` |
 | Walker response to wake | at most 5 cycles | 5, in the workload and over all runs | bench |
 | Slice logic cells | about 25,000 | 24,862 | slice synthesis |
 | Slice utilization | 54% | 54.3% routed at the 102.384 x 180.36 um core | slice build of d20a881 |
-| Channels between slices | at most 12 um | 9.94 to 10.37 um | top placement |
-| SLVT share | at most 25% per level | slice 8.4% routed; top 13.7% placed | slice build of d20a881, top placement |
+| Channels between slices | at most 12 um | 9.94 to 10.37 um | top build on the slice of d20a881, placed |
+| SLVT share | at most 25% per level | slice 8.4% routed; top 14.7% placed | slice build of d20a881, top build on it |
 | Hold buffers | under 8% of slice cell area | 4.45% (3,834 buffers, 279.5 um2) | slice build of d20a881 |
 | Static IR drop | 0.75% slice, 2.25% top | slice 0.49% VDD, 0.54% VSS; top not run | slice sign-off of d20a881 |
 | Slice power | | 52.4 mW at TT on the workload, 47.8 mW of it in the SRAMs (estimate) | slice sign-off of d20a881 |
@@ -60,30 +60,31 @@ routed slice is at 54.3% there.
 
 ## What is open
 
-- The top's routed build. Its detailed route of commit 196c26b (RTL before 37c9ff1) ended after four passes and
-  3 h 22 min with 491 markers, and its final stage ran by hand, but the machine was shut down during the sign-off
-  run that followed and the build folder was lost with it (runs/cluster-route.rst). Only the layout picture of that
-  routed top, doc/images/cluster_routed.png, remains. The top therefore has no routed database, GDS, sign-off run
-  or extracted timing now, and with them flat timing on the routed netlists, the scan shift simulation of the
-  routed top, the per-rail IR sum and the channel and SLVT checks of the routed top are not run. Commit b2a5bda
-  builds the band's grid from M3 straps and lowers the units' placement boxes; neither has run in the whole flow
-  yet, and the M3 grid's drop is not measured.
-- After global routing the top misses setup by 58.4 ps at SS on the crossbar, holds -8.7 ps at SS and -5.3 ps at FF,
-  and has 425 pins over the 120 ps transition limit. No setup or slew repair runs after the tree's.
-- In shift mode the register port's reset synchronizer misses removal by 11.3 ps at SS and 12.1 ps at FF, on the
-  top's estimated parasitics after its tree.
+- The top's routed build. The top was built again from synthesis on the slice at its fixed outline, through its
+  global route (no overflow, setup -12.2 ps at SS, hold -0.1 ps at FF), and its detailed route is running
+  (runs/cluster-route.rst). Until it ends, the top has no routed database, GDS, sign-off run or extracted timing,
+  and flat timing on the routed netlists, the scan shift simulation of the routed top, the per-rail IR sum and the
+  channel and SLVT checks of the routed top are not run. The M3-strap grid's drop is not measured. The global
+  route stage now repairs the reset pins' release in shift, where the register port's reset had missed removal
+  by 12 ps after the tree; it found 3 endpoints, and its result waits for the routed top's timing. The picture
+  doc/images/cluster_routed.png is of the routed top of commit 196c26b, whose build was lost with its machine.
+- The slice's sign-off run on the build of commit d20a881 (`signoff run signoff/tlb_slice.toml -j 4 --record`)
+  ends OPEN: 26 checks pass and slack is open on nine scan-enable paths in shift, -9.2 ps at FF, listed in
+  signoff/pending. The flow's hold repairs never see `scan_en`'s paths at the slice, since the functional SDC gives
+  it no input delay. The fix needs both levels built again. Functional hold at FF is +4.2 ps, under the flow's 12 ps
+  margin for flat timing and the B0 stepping.
 - The top's gate-level simulation last ran on its synthesized netlist before the bench held assertions off during
   the power-on reset, and every run from seed 3 and from all ones failed there on a slice assertion at the first
   edge. One rebuilt run of `test=crossbar` from seed 3 passes with the change. The others are not run again.
-- The slice's sign-off run on the build of commit c69e58a (`signoff run signoff/tlb_slice.toml -j 8 --record`, 14
-  minutes) ends OPEN: 26 checks pass and electrical is open on nine slew misses at SS, the worst 136.1 ps at
-  place5446/A against 120 ps, listed in signoff/pending. Setup is +21.2 ps and hold +7.9 ps at FF, under the flow's
-  12 ps margin for flat timing and the B0 stepping. Its detailed route took 7 passes and ended with no markers.
-- The slice's utilization is 3 points over its target at the trial outline, as above, so `make targets` fails on it.
 - The scan shift simulation never lowers `scan_en`, so capture is not simulated.
 - One of the top's control mutants survives: the reset of a slice's second request register (`req1_valid` in
-  `u_slice4`) stuck inactive. That register reloads from the first stage at every edge, and each slice's reset lasts
-  at least three edges, so no test at the ports has shown the difference, and no proof has settled it.
+  `u_slice4`) held off. `make mutant-proofs` proves by k-induction that the request stage and this mutant are equal
+  at every output while `rst_n` is high, after resets of at least two edges (the bench's shortest reset reaches
+  the slice as four). In the first edge of a later reset the mutant's `req1_valid` can still be 1, and it reaches
+  `req1_miss` inside the slice. That the slice's registers keep no trace of it is reasoned, not proved.
+- The slice's threshold-swap stage, its ECO stage and the scan stitch scripts of the two levels repeat their
+  session set-up and helper procs. Sharing them changes the slice's stage inputs and so its build, so it waits for
+  the next build of both levels.
 - The test of the micro-TLB overlap pick assumes that free entries are filled from the lowest, which the
   specification does not state. The test of a stale L2 hit relies on the broadcast being saturated to hold the hit
   back, and its failing copy was seen to fail at one seed only.
