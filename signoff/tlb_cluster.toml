@@ -48,3 +48,20 @@ scheme = "reset"
 from = ["core_rst_n", "reg_rst_n"]
 modes = ["func"]
 reason = "outside reset pins, each through its own synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr_reg.request", "u_csr_core.acknowledge"]
+reason = "the register port's request and acknowledge, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr_reg.request_write", "u_csr_reg.request_addr", "u_csr_reg.request_wdata"]
+to = ["u_csr_core.access_write", "u_csr_core.access_addr", "u_csr_core.access_wdata"]
+reason = "held by the register side while its request stands, and taken when the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr_core.read_data"]
+to = ["u_csr_reg.csr_rdata"]
+reason = "held by the core side while its acknowledge stands, and taken when the synchronized acknowledge rises"
