@@ -188,3 +188,59 @@ Setup at FF                     +279.9 ps
 Hold at SS, FF                  +0.8 ps, -0.1 ps
 Pins over 120 ps                52, worst 148.3 ps
 =============================== =====================
+
+Detailed route and final stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The detailed route on 12 threads took 57 minutes for its four passes, against 3 h 22 min for the grid with M5
+straps on 8 threads, and its markers fell far faster (``logs/5_2_route.log``):
+
+========= ========== ============ ===================================================
+Iteration Minutes    Markers      Most common
+========= ========== ============ ===================================================
+0         17         12,730       --
+1         21         2,512        --
+2         11         2,241        --
+3         6          100          M4: eolKeepOut 27, spacing 13, shorts 6
+========= ========== ============ ===================================================
+
+The stage stops after iteration 3, as committed, so 100 markers remain: 14 shorts, 25 spacing, 49 end-of-line, 9
+cut spacing and 3 rechecks. At six minutes a pass, a few more passes would very likely clear them, and the
+bound can rise with the next build.
+
+The final stage's extracted timing (``reports/6_summary.txt``) is far from the global route's estimate:
+
+=============================== ===================== =====================
+Figure                          Global route          Extracted
+=============================== ===================== =====================
+Setup at SS                     -12.2 ps              -122.0 ps, TNS -7,616 ps
+Setup at FF                     +279.9 ps             +316.3 ps
+Hold at SS                      +0.8 ps               +4.4 ps
+Hold at FF                      -0.1 ps               -11.0 ps
+Pins over 120 ps                52                    217, worst 164.2 ps
+=============================== ===================== =====================
+
+By group at SS, the crossbar requests miss by 122.0 ps and the grants by 17.4 ps, while the bank responses and the
+broadcast pass by 257.3 and 165.7 ps. The worst path runs from ``u_slice1/miss_vpn[28]`` through about 25 repeaters
+to ``u_bank_arbiter7``. Part of the loss is the slices' clock trunk: on its routed wires it reaches the slices' flops
+38.9 to 50.4 ps after the top's flops at SS (``logs/6_clock_report.log``), where the tree had balanced them to
+within 12.1 ps on the estimate, so every path that starts in a slice launches late. The rest is the routed RC of
+the crossbar's long nets against the global route's estimate, which this run did not separate.
+
+Sign-off
+~~~~~~~~
+
+``signoff run signoff/tlb_cluster.toml -j 12 --record --out build/signoff-top`` ran on this build. Its checks of
+function, structure, placement, power, the grid, parasitics, corners, macros, the SDC and the drop pass: gatesim
+passes 22 of 22 runs, and the static drop is 0.77% on each rail against the top's 2.25% (``ir/VDD.log``). It fails:
+
+- slack: setup at SS as above, and hold at FF by 1.5 ps on six SM request inputs of ``u_slice2``, in both modes.
+  The register port's reset synchronizer, which had missed removal by 12 ps in shift, meets it by 30.0 ps at FF.
+- electrical: 217 pins over 120 ps at SS, 5 at TT and 4 at FF, in both modes.
+- clocks: 96 clock pins over 60 ps at TT in the bank arbiters, and the port registers' skew, 90.5 ps at SS against
+  62.5 ps, from ``u_fault_buffer/occupied[1]``.
+- lvs: 8 shorts, and drc: 17 markers in six rules, all from the router's 100 markers.
+- crossings: 71 crossings of the register port had no entry. The configuration lists them now, and ``signoff run
+  signoff/tlb_cluster.toml --only crossings`` passes its 8 items. The whole run was not repeated.
+
+Every other failure stands in signoff/pending with its figure.

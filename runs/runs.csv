@@ -14,3 +14,4 @@ top global route with stock layer assignment (stopped in setup repair),tlb_clust
 top global route with resistance-aware layer assignment after hold repair,tlb_cluster,global route,b927595,-0.0584,-1.1262,-0.0087,0,,,cluster-route.rst
 slice rebuilt with the clock port buffer in its tree stage,tlb_slice,final (extracted),c69e58a,0.0212,0.0,0.0079,0,0,9921,slice-route.rst
 slice at the fixed outline with a threshold swap after routing,tlb_slice,final (extracted),d20a881,0.0107,0.0,0.0042,0,0,9962,slice-route.rst
+top on the slice at its fixed outline,tlb_cluster,final (extracted),353ed09,-0.1220,-7.6157,-0.0110,0,100,7260,cluster-route.rst

@@ -5,8 +5,8 @@ hardened slice (`tlb_slice`, placed eight times as `u_slice0` to `u_slice7`) wit
 19-entry pending-miss table and one bank of the shared 4-way L2 TLB of 8 x 1,024 entries. The shared logic in a
 band south of the slices joins them with a crossbar for misses, broadcasts fills, faults, invalidations and replays
 to every slice in one order, and talks to the page walker, the fault handler and a register port. The design is
-built on ASAP7 at 800 MHz with 64 SRAMs. The slice is routed at its fixed outline; the top has its clock tree and
-global route. Neither level is signed off.
+built on ASAP7 at 800 MHz with 64 SRAMs. Both levels are routed, the slice at its fixed outline. Neither level is
+signed off.
 
 ![Placed cluster](doc/images/cluster_placed.png)
 
@@ -15,24 +15,28 @@ eight slices in one row with channels of about 10 um, and the shared band below 
 broadcast at its centre and the walker, fault and register logic at the east end. `scripts/layout_picture.py` drew
 it from the placed database's DEF.
 
+![Routed cluster](doc/images/cluster_routed.png)
+
+The top as routed by `make cluster-route cluster-gds cluster-picture` (the flow of commit 353ed09, on the routed
+slice's views of commit d20a881), drawn from the final DEF with the filler cells that cover the band and channels.
+
 ## Targets and results
 
 Figures come from the runs named beside them, recorded in [runs/](runs/). Timing is at the SS corner with 5% OCV,
 38 ps of setup uncertainty, scan flops and clock gates. The SRAMs have only a typical view, so every figure on a path
-through them is an estimate. The slice is routed and has been through a whole sign-off run; the top is globally
-routed and its detailed route is in progress.
+through them is an estimate. Both levels are routed and have been through a whole sign-off run.
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
 | Setup uncertainty | 38 ps | 38 ps in every SDC | constraints/ |
 | Hold uncertainty | 5 ps | 5 ps in every SDC | constraints/ |
-| Max transition, data | 120 ps (B0: 90 ps) | slice: none over, worst 100.4 ps at SS; top: 52 pins over 120 ps after global route, worst 148.3 ps | slice sign-off of d20a881, top build on it |
+| Max transition, data | 120 ps (B0: 90 ps) | slice: none over, worst 100.4 ps at SS; top: 217 pins over 120 ps extracted, worst 164.2 ps | slice sign-off of d20a881, top build on it |
 | Port budgets | SM 550/500 ps, PA 625 ps, walker and fault 450 ps, register 2 ns | as locked, in the top's SDC | constraints/ |
 | Slice setup at SS | WNS >= 0 | +10.7 ps, TNS 0, extracted, after 10 threshold swaps | slice build of d20a881 |
 | Slice sign-off | SIGNOFF PASS | OPEN: 26 checks pass, slack open (shift hold on 9 scan-enable paths) | slice sign-off of d20a881 |
 | Slice hold | >= 0 at SS and FF | func: +20.8 ps at SS, +4.2 ps at FF, extracted; shift: -6.2 ps at TT, -9.2 ps at FF on 9 scan-enable paths | slice build and sign-off of d20a881 |
-| Top setup WNS at SS | >= -60 ps at placement | -210.1 ps with ideal clocks; -199.2 ps after the tree; -12.2 ps after global route | top build on the slice of d20a881 |
-| Top hold | >= 0 at SS and FF | +0.8 ps at SS, -0.1 ps at FF after global route | top build on the slice of d20a881 |
+| Top setup WNS at SS | >= -60 ps at placement | -210.1 ps with ideal clocks; -199.2 ps after the tree; -12.2 ps after global route; -122.0 ps routed and extracted | top build on the slice of d20a881 |
+| Top hold | >= 0 at SS and FF | +0.8 ps at SS, -0.1 ps at FF after global route; +4.4 ps at SS, -11.0 ps at FF extracted | top build on the slice of d20a881 |
 | VA to PA on a hit | at most 5 cycles | 3 | bench, `+test=workload` |
 | Lookups per cycle | at least 7.9 | 8.000 | bench, `+test=workload` |
 | Walker response to wake | at most 5 cycles | 5, in the workload and over all runs | bench |
@@ -60,22 +64,25 @@ routed slice is at 54.3% there.
 
 ## What is open
 
-- The top's routed build. The top was built again from synthesis on the slice at its fixed outline, through its
-  global route (no overflow, setup -12.2 ps at SS, hold -0.1 ps at FF), and its detailed route is running
-  (runs/cluster-route.rst). Until it ends, the top has no routed database, GDS, sign-off run or extracted timing,
-  and flat timing on the routed netlists, the scan shift simulation of the routed top, the per-rail IR sum and the
-  channel and SLVT checks of the routed top are not run. The M3-strap grid's drop is not measured. The global
-  route stage now repairs the reset pins' release in shift, where the register port's reset had missed removal
-  by 12 ps after the tree; it found 3 endpoints, and its result waits for the routed top's timing. The picture
-  doc/images/cluster_routed.png is of the routed top of commit 196c26b, whose build was lost with its machine.
+- The top's sign-off. Its whole run on the build of commit 353ed09 (`signoff run signoff/tlb_cluster.toml -j 12
+  --record`) fails these checks, each listed with its figure in signoff/pending (runs/cluster-route.rst):
+  - slack: setup -122.0 ps at SS on the crossbar requests, where the global route had estimated -12.2 ps, and
+    hold -1.5 ps at FF on six SM request inputs of a slice. On its routed wires the slices' clock trunk reaches
+    their flops 39 to 50 ps after the top's flops. No repair runs after the detailed route.
+  - electrical: 217 pins over 120 ps at SS, the worst 164.2 ps. clocks: 96 clock pins over 60 ps at TT, and the
+    port registers' skew (90.5 ps at SS against 62.5 ps).
+  - lvs and drc: 8 shorts and 17 DRC markers in six rules, from the 100 markers that the detailed route left when
+    it stopped after its fourth pass as committed. That pass took 6 minutes, so the bound can rise.
+  - crossings: the run failed on 71 crossings of the register port that the configuration did not list. They are
+    listed now (commit 4d646ec), and `signoff run --only crossings` passes. The whole run has not been repeated.
+  The scan shift simulation of the routed top passes through all 36 chains, and its run with chain 34 cut fails
+  on that chain alone. The reset pins' release in shift, which had missed removal by 12 ps, now meets it by
+  30.0 ps at FF.
 - The slice's sign-off run on the build of commit d20a881 (`signoff run signoff/tlb_slice.toml -j 4 --record`)
   ends OPEN: 26 checks pass and slack is open on nine scan-enable paths in shift, -9.2 ps at FF, listed in
   signoff/pending. The flow's hold repairs never see `scan_en`'s paths at the slice, since the functional SDC gives
   it no input delay. The fix needs both levels built again. Functional hold at FF is +4.2 ps, under the flow's 12 ps
   margin for flat timing and the B0 stepping.
-- The top's gate-level simulation last ran on its synthesized netlist before the bench held assertions off during
-  the power-on reset, and every run from seed 3 and from all ones failed there on a slice assertion at the first
-  edge. One rebuilt run of `test=crossbar` from seed 3 passes with the change. The others are not run again.
 - The scan shift simulation never lowers `scan_en`, so capture is not simulated.
 - One of the top's control mutants survives: the reset of a slice's second request register (`req1_valid` in
   `u_slice4`) held off. `make mutant-proofs` proves by k-induction that the request stage and this mutant are equal
@@ -85,6 +92,9 @@ routed slice is at 54.3% there.
 - The slice's threshold-swap stage, its ECO stage and the scan stitch scripts of the two levels repeat their
   session set-up and helper procs. Sharing them changes the slice's stage inputs and so its build, so it waits for
   the next build of both levels.
+- `make cluster-sources` writes the bumps' feed points to flow/tlb_cluster/power_sources.toml, and the top's
+  sign-off target waits for it, but the sign-off configuration does not read it: its drop analysis feeds the grid
+  at the M9 pins. The Makefile's comment calls the file committed, and it is not.
 - The test of the micro-TLB overlap pick assumes that free entries are filled from the lowest, which the
   specification does not state. The test of a stale L2 hit relies on the broadcast being saturated to hold the hit
   back, and its failing copy was seen to fail at one seed only.
