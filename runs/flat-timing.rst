@@ -181,8 +181,20 @@ is timed.
 Routed run
 ----------
 
-Not run yet. The slice's ``6_final`` exists and its full sign-off run is in ``build/signoff-slice``, but the top was
-still in global routing when this record was written. ``make flat-timing`` runs on both levels' ``6_final.v`` and
-``6_final.spef`` once the top's exist. Each summary line then gives ``setup_flat_minus_top_alone_ps`` and
-``hold_flat_minus_top_alone_ps`` against ``build/signoff-top`` as soon as that run exists, and ``none`` before. Until
-the routed run passes in all four sessions, flat timing is not met.
+``make flat-timing`` ran on the slice of commit d20a881 and the top built on it, both from their ``6_final.v`` and
+``6_final.spef``, with every driver annotated. It fails in three of its four sessions:
+
+========== ========== ============ ============ ============ ============ ==================================
+Mode       Corner     Setup WNS    Hold WNS     Into slices  Top alone    Flat against top alone
+========== ========== ============ ============ ============ ============ ==================================
+func       SS         -125.5 ps    +4.4 ps      setup -36.8  setup -122.0 setup -3.5 ps
+func       FF         +296.4 ps    -3.8 ps      hold -3.8    hold -1.5    hold -2.3 ps
+shift      SS         +1,062.6 ps  +4.4 ps      --           --           0.0
+shift      FF         +1,154.1 ps  -3.8 ps      hold -3.8    hold -1.5    hold -2.3 ps
+========== ========== ============ ============ ============ ============ ==================================
+
+The worst setup path is the crossbar request that sign-off reports at the top, 3.5 ps worse flat. Paths into the
+slices miss setup by 36.8 ps at SS, which the slice's timing view hides at the top, and hold by 3.8 ps at FF, 2.3
+ps worse than the top's own figure. Inside the slices, hold at FF is at least +1.1 ps flat, where the slice alone has +4.2
+ps in func. Flat timing is therefore not met, and the three misses stand in signoff/pending under the keys
+``flat-timing/func/SS``, ``flat-timing/func/FF`` and ``flat-timing/shift/FF``.

@@ -34,6 +34,7 @@ through them is an estimate. Both levels are routed and have been through a whol
 | Port budgets | SM 550/500 ps, PA 625 ps, walker and fault 450 ps, register 2 ns | as locked, in the top's SDC | constraints/ |
 | Slice setup at SS | WNS >= 0 | +10.7 ps, TNS 0, extracted, after 10 threshold swaps | slice build of d20a881 |
 | Slice sign-off | SIGNOFF PASS | OPEN: 26 checks pass, slack open (shift hold on 9 scan-enable paths) | slice sign-off of d20a881 |
+| Top sign-off | SIGNOFF PASS | FAIL: 21 checks pass; slack, electrical, clocks, routing, lvs and drc listed in signoff/pending, crossings listed after the run | top sign-off of the build on d20a881 |
 | Slice hold | >= 0 at SS and FF | func: +20.8 ps at SS, +4.2 ps at FF, extracted; shift: -6.2 ps at TT, -9.2 ps at FF on 9 scan-enable paths | slice build and sign-off of d20a881 |
 | Top setup WNS at SS | >= -60 ps at placement | -210.1 ps with ideal clocks; -199.2 ps after the tree; -12.2 ps after global route; -122.0 ps routed and extracted | top build on the slice of d20a881 |
 | Top hold | >= 0 at SS and FF | +0.8 ps at SS, -0.1 ps at FF after global route; +4.4 ps at SS, -11.0 ps at FF extracted | top build on the slice of d20a881 |
@@ -42,12 +43,12 @@ through them is an estimate. Both levels are routed and have been through a whol
 | Walker response to wake | at most 5 cycles | 5, in the workload and over all runs | bench |
 | Slice logic cells | about 25,000 | 24,862 | slice synthesis |
 | Slice utilization | 54% | 54.3% routed at the 102.384 x 180.36 um core | slice build of d20a881 |
-| Channels between slices | at most 12 um | 9.94 to 10.37 um | top build on the slice of d20a881, placed |
-| SLVT share | at most 25% per level | slice 8.4% routed; top 14.7% placed | slice build of d20a881, top build on it |
+| Channels between slices | at most 12 um | 9.94 to 10.37 um, routed | `make targets` on the top's build |
+| SLVT share | at most 25% per level | slice 8.4% and top 19.4%, routed | `make targets` on both levels' builds |
 | Hold buffers | under 8% of slice cell area | 4.45% (3,834 buffers, 279.5 um2) | slice build of d20a881 |
-| Static IR drop | 0.75% slice, 2.25% top | slice 0.49% VDD, 0.54% VSS; top not run | slice sign-off of d20a881 |
+| Static IR drop | 0.75% slice, 2.25% top | slice 0.49% VDD, 0.54% VSS; top 0.77% each; sums 1.26% and 1.31% against 3% | both sign-off runs, `make targets` |
 | Slice power | | 52.4 mW at TT on the workload, 47.8 mW of it in the SRAMs (estimate) | slice sign-off of d20a881 |
-| Scan shift through every chain | every chain passes; a cut chain fails | slice: 4 chains pass on the routed netlist, a cut chain 2 fails; top: 36 chains pass after its clock tree | scan shift runs |
+| Scan shift through every chain | every chain passes; a cut chain fails | slice: 4 chains pass on the routed netlist, a cut chain 2 fails; top: 36 chains pass on the routed netlist, a cut chain 34 fails | scan shift runs on both levels' builds |
 | Coverage | 90% lines and branches | top 100% lines, 99.6% branches; slice 100% and 100% | `signoff --only coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | top 30 of 30 and 19 of 20; slice 30 of 30 and 20 of 20 | `signoff --only mutants` |
 
@@ -78,6 +79,9 @@ routed slice is at 54.3% there.
   The scan shift simulation of the routed top passes through all 36 chains, and its run with chain 34 cut fails
   on that chain alone. The reset pins' release in shift, which had missed removal by 12 ps, now meets it by
   30.0 ps at FF.
+- Flat timing across the hierarchy (`make flat-timing`, runs/flat-timing.rst) fails on the routed netlists: setup
+  -125.5 ps at SS, with paths into the slices at -36.8 ps, and hold -3.8 ps at FF into the slices in both modes.
+  `make targets` passes every target on the routed builds of both levels.
 - The slice's sign-off run on the build of commit d20a881 (`signoff run signoff/tlb_slice.toml -j 4 --record`)
   ends OPEN: 26 checks pass and slack is open on nine scan-enable paths in shift, -9.2 ps at FF, listed in
   signoff/pending. The flow's hold repairs never see `scan_en`'s paths at the slice, since the functional SDC gives
