@@ -121,8 +121,9 @@ Verilator, Icarus Verilog, KLayout's Python module (`$PYTHON_EXE`) and rumur for
 
 The test command is `make ci`, which `.ci/run` calls after installing the packages it needs. It runs, three at a
 time, the lock check and the function checks of both levels through `signoff` (design, bench, coverage and
-mutants), the four-state simulation after reset, the slice's flow through placement with its landing checks and
-`signoff run --early`, and `signoff run --early` on the top's synthesized netlist with the placed slice's views.
+mutants), the four-state simulation after reset, the mutant proofs, the slice's flow through placement with its
+landing checks and `signoff run --early`, and `signoff run --early` on the top's synthesized netlist with the
+placed slice's views.
 
 | Command | What it does |
 |---|---|
@@ -131,9 +132,10 @@ mutants), the four-state simulation after reset, the slice's flow through placem
 | `make slice-place`, `make cluster-place` | each level through placement |
 | `make slice-check`, `make cluster-check` | the floorplan, scan and channel checks of a placed level |
 | `make fourstate` | the four-state simulation after reset |
+| `make mutant-proofs` | the proof of the request stage's reset mutant, and its failing copy, a few seconds |
 | `make slice-route`, `make slice-gds`, `make slice-abstract` | the slice's back end and its views |
 | `make slice-signoff` | the slice's whole sign-off run, about 25 minutes |
-| `make cluster-cts`, `make cluster-grt`, `make cluster-route`, `make cluster-gds` | the top's back end, not yet through its detailed route |
+| `make cluster-cts`, `make cluster-grt`, `make cluster-route`, `make cluster-gds` | the top's back end, about 1.5 hours to its detailed route on 8 and 12 threads |
 | `make slice-scan-sim`, `make cluster-scan-sim` | the scan shift simulation through every chain of a level |
 | `make flat-timing`, `make targets` | flat timing across the hierarchy and the targets that sign-off does not measure |
 | `make signoff` | both levels from RTL to GDS, both sign-off runs and the checks above |
