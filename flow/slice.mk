@@ -100,8 +100,8 @@ $(eval $(call slice_stamp,cts,$(SLICE_TCL_BACKEND) flow/tlb_slice/cts.tcl script
 $(eval $(call slice_stamp,grt,$(SLICE_TCL_BACKEND) flow/tlb_slice/route_global.tcl $(SLICE_SDC_FUNC)))
 $(eval $(call slice_stamp,route,$(SLICE_TCL_BACKEND) flow/tlb_slice/route_detail.tcl))
 $(eval $(call slice_stamp,eco,$(SLICE_TCL_BACKEND) flow/tlb_slice/extract.tcl flow/tlb_slice/eco.tcl $(SLICE_SDC_FUNC)))
-$(eval $(call slice_stamp,swap,$(SLICE_TCL_BACKEND) flow/tlb_slice/extract.tcl flow/tlb_slice/swap_select.tcl flow/tlb_slice/swap.tcl \
-  $(SLICE_SDC_FUNC)))
+$(eval $(call slice_stamp,swap,$(SLICE_TCL_BACKEND) flow/tlb_slice/extract.tcl flow/vt_swap.tcl flow/tlb_slice/swap_select.tcl \
+  flow/tlb_slice/swap.tcl $(SLICE_SDC_FUNC)))
 $(eval $(call slice_stamp,final,$(SLICE_TCL_BACKEND) flow/tlb_slice/final.tcl flow/tlb_slice/final_report.tcl scripts/clock_report.tcl $(SLICE_SDC_FUNC)))
 $(eval $(call slice_stamp,views,$(SLICE_TCL_COMMON) flow/tlb_slice/views.tcl constraints/tlb_slice.views.sdc))
 

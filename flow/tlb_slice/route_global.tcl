@@ -36,6 +36,11 @@ global_route -end_incremental -congestion_report_file $reports/5_1_congestion_re
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+
+# Give scan_en the shift mode's hold budget. The functional SDC gives it no input delay, so its paths to the SE
+# pins went unrepaired: in the build of commit d20a881, sign-off's shift mode read hold -9.2 ps at FF from scan_en
+# to the scan flops behind the broadcast clock gate. Only the minimum is set, as setup has the shift period.
+set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0
 
 # Repair transitions again: the hold buffers load the nets that repair_design had already sized. In the build of
