@@ -182,6 +182,42 @@ gives it no input delay, so its paths were never repaired. The sign-off runs of 
 both modes. The two items stand in the pending list, and the fix, a hold repair with the shift budget on
 ``scan_en``, waits for the next build of both levels.
 
+Build with the shift budget on ``scan_en``
+------------------------------------------
+
+The slice was built again from its clock tree database with the scripts of commit f651df9 (``make slice-abstract
+slice-gds``, 8 threads): the global route stage, the detailed route and all that follows. The global route's hold
+repairs now give ``scan_en`` the shift mode's minimum input delay (0 ps after the mean clock arrival), which the
+functional SDC leaves out. The first of them added 432 hold buffers at 463 endpoints, the second one more.
+
+================================== ===================== ===================== ==============================
+Figure                             Global route          Detailed route        Final, after the swap
+================================== ===================== ===================== ==============================
+setup WNS at SS                    +3.2 ps               +0.4 ps               +10.3 ps, TNS 0
+setup WNS at FF                    +121.1 ps             +126.7 ps             +126.7 ps
+hold, worst at SS                  +20.2 ps              +20.9 ps              +20.9 ps
+hold, worst at FF                  +12.0 ps              +3.8 ps               +3.8 ps
+overflow or DRC markers            0                     0 after 7 passes      --
+================================== ===================== ===================== ==============================
+
+The detailed route took 60 minutes: 10,124, 1,378, 752, 13, 1, 1 and 0 markers after its passes. The swap moved 10
+cells to SLVT. From ``reports/6_summary.txt``: 38,130 cells, 3,836 of them hold buffers (279.6 um2, 4.45% of the
+cell area), 8.4% SLVT, utilization 54.3%, and no slew, capacitance or fanout miss. The flops' mean clock insertion
+at SS is 307.0 ps.
+
+``signoff run signoff/tlb_slice.toml -j 4 --record`` on this build passed slack in both modes, and failed only
+because the two pending rows for the shift hold had nothing left under them (``nothing fails under the pending row
+... remove the row``). The rows were taken out, and the run again with ``-j 3 --record`` (26 minutes) ended::
+
+    SIGNOFF PASS tlb_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Its figures: setup +10.5 ps at SS (``sm_req_va[7]`` into the request stage), hold +3.8 ps at FF in both modes (an
+SRAM's chip enable) and +20.9 ps at SS, the worst slew 100.4 ps at SS, clock slew 59.7 ps at TT against 60 ps, port
+skew 50.5 ps against 62.5 ps, static drop 0.49% on VDD and 0.54% on VSS, and 52.4 mW at TT on the workload.
+
+The scan shift simulation of this routed netlist (``make slice-scan-sim``) passed all four chains in 29 s, and its
+run with chain 2 cut (``make slice-scan-sim-broken``) failed on chain 2 alone.
+
 Not run
 -------
 

@@ -5,8 +5,8 @@ hardened slice (`tlb_slice`, placed eight times as `u_slice0` to `u_slice7`) wit
 19-entry pending-miss table and one bank of the shared 4-way L2 TLB of 8 x 1,024 entries. The shared logic in a
 band south of the slices joins them with a crossbar for misses, broadcasts fills, faults, invalidations and replays
 to every slice in one order, and talks to the page walker, the fault handler and a register port. The design is
-built on ASAP7 at 800 MHz with 64 SRAMs. Both levels are routed, the slice at its fixed outline. Neither level is
-signed off.
+built on ASAP7 at 800 MHz with 64 SRAMs. Both levels are routed, the slice at its fixed outline. The slice is signed
+off (SIGNOFF PASS on the build of commit f651df9); the top is not.
 
 ![Placed cluster](doc/images/cluster_placed.png)
 
@@ -30,25 +30,25 @@ through them is an estimate. Both levels are routed and have been through a whol
 |---|---|---|---|
 | Setup uncertainty | 38 ps | 38 ps in every SDC | constraints/ |
 | Hold uncertainty | 5 ps | 5 ps in every SDC | constraints/ |
-| Max transition, data | 120 ps (B0: 90 ps) | slice: none over, worst 100.4 ps at SS; top: 217 pins over 120 ps extracted, worst 164.2 ps | slice sign-off of d20a881, top build on it |
+| Max transition, data | 120 ps (B0: 90 ps) | slice: none over, worst 100.4 ps at SS; top: 217 pins over 120 ps extracted, worst 164.2 ps | slice sign-off of f651df9; top build of 353ed09 |
 | Port budgets | SM 550/500 ps, PA 625 ps, walker and fault 450 ps, register 2 ns | as locked, in the top's SDC | constraints/ |
-| Slice setup at SS | WNS >= 0 | +10.7 ps, TNS 0, extracted, after 10 threshold swaps | slice build of d20a881 |
-| Slice sign-off | SIGNOFF PASS | OPEN: 26 checks pass, slack open (shift hold on 9 scan-enable paths) | slice sign-off of d20a881 |
+| Slice setup at SS | WNS >= 0 | +10.3 ps, TNS 0, extracted, after 10 threshold swaps (sign-off: +10.5 ps) | slice build of f651df9 |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS: 27 checks pass, 7 not applicable | slice sign-off of f651df9 |
 | Top sign-off | SIGNOFF PASS | FAIL: 21 checks pass; slack, electrical, clocks, routing, lvs and drc listed in signoff/pending, crossings listed after the run | top sign-off of the build on d20a881 |
-| Slice hold | >= 0 at SS and FF | func: +20.8 ps at SS, +4.2 ps at FF, extracted; shift: -6.2 ps at TT, -9.2 ps at FF on 9 scan-enable paths | slice build and sign-off of d20a881 |
+| Slice hold | >= 0 at SS and FF | +20.9 ps at SS and +3.8 ps at FF in both modes, extracted | slice build and sign-off of f651df9 |
 | Top setup WNS at SS | >= -60 ps at placement | -210.1 ps with ideal clocks; -199.2 ps after the tree; -12.2 ps after global route; -122.0 ps routed and extracted | top build on the slice of d20a881 |
 | Top hold | >= 0 at SS and FF | +0.8 ps at SS, -0.1 ps at FF after global route; +4.4 ps at SS, -11.0 ps at FF extracted | top build on the slice of d20a881 |
 | VA to PA on a hit | at most 5 cycles | 3 | bench, `+test=workload` |
 | Lookups per cycle | at least 7.9 | 8.000 | bench, `+test=workload` |
 | Walker response to wake | at most 5 cycles | 5, in the workload and over all runs | bench |
 | Slice logic cells | about 25,000 | 24,862 | slice synthesis |
-| Slice utilization | 54% | 54.3% routed at the 102.384 x 180.36 um core | slice build of d20a881 |
+| Slice utilization | 54% | 54.3% routed at the 102.384 x 180.36 um core | slice build of f651df9 |
 | Channels between slices | at most 12 um | 9.94 to 10.37 um, routed | `make targets` on the top's build |
 | SLVT share | at most 25% per level | slice 8.4% and top 19.4%, routed | `make targets` on both levels' builds |
-| Hold buffers | under 8% of slice cell area | 4.45% (3,834 buffers, 279.5 um2) | slice build of d20a881 |
+| Hold buffers | under 8% of slice cell area | 4.45% (3,836 buffers, 279.6 um2) | slice build of f651df9 |
 | Static IR drop | 0.75% slice, 2.25% top | slice 0.49% VDD, 0.54% VSS; top 0.77% each; sums 1.26% and 1.31% against 3% | both sign-off runs, `make targets` |
-| Slice power | | 52.4 mW at TT on the workload, 47.8 mW of it in the SRAMs (estimate) | slice sign-off of d20a881 |
-| Scan shift through every chain | every chain passes; a cut chain fails | slice: 4 chains pass on the routed netlist, a cut chain 2 fails; top: 36 chains pass on the routed netlist, a cut chain 34 fails | scan shift runs on both levels' builds |
+| Slice power | | 52.4 mW at TT on the workload (estimate: the SRAMs have a typical view only) | slice sign-off of f651df9 |
+| Scan shift through every chain | every chain passes; a cut chain fails | slice: 4 chains pass on the routed netlist of f651df9, a cut chain 2 fails; top: 36 chains pass on the routed netlist, a cut chain 34 fails | scan shift runs on both levels' builds |
 | Coverage | 90% lines and branches | top 100% lines, 99.6% branches; slice 100% and 100% | `signoff --only coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | top 30 of 30 and 19 of 20; slice 30 of 30 and 20 of 20 | `signoff --only mutants` |
 
@@ -82,23 +82,19 @@ routed slice is at 54.3% there.
 - Flat timing across the hierarchy (`make flat-timing`, runs/flat-timing.rst) fails on the routed netlists: setup
   -125.5 ps at SS, with paths into the slices at -36.8 ps, and hold -3.8 ps at FF into the slices in both modes.
   `make targets` passes every target on the routed builds of both levels.
-- The slice's sign-off run on the build of commit d20a881 (`signoff run signoff/tlb_slice.toml -j 4 --record`)
-  ends OPEN: 26 checks pass and slack is open on nine scan-enable paths in shift, -9.2 ps at FF, listed in
-  signoff/pending. The flow's hold repairs never see `scan_en`'s paths at the slice, since the functional SDC gives
-  it no input delay. The fix needs both levels built again. Functional hold at FF is +4.2 ps, under the flow's 12 ps
-  margin for flat timing and the B0 stepping.
 - The scan shift simulation never lowers `scan_en`, so capture is not simulated.
 - One of the top's control mutants survives: the reset of a slice's second request register (`req1_valid` in
   `u_slice4`) held off. `make mutant-proofs` proves by k-induction that the request stage and this mutant are equal
   at every output while `rst_n` is high, after resets of at least two edges (the bench's shortest reset reaches
   the slice as four). In the first edge of a later reset the mutant's `req1_valid` can still be 1, and it reaches
   `req1_miss` inside the slice. That the slice's registers keep no trace of it is reasoned, not proved.
-- The slice's threshold-swap stage, its ECO stage and the scan stitch scripts of the two levels repeat their
-  session set-up and helper procs. Sharing them changes the slice's stage inputs and so its build, so it waits for
-  the next build of both levels.
-- `make cluster-sources` writes the bumps' feed points to flow/tlb_cluster/power_sources.toml, and the top's
-  sign-off target waits for it, but the sign-off configuration does not read it: its drop analysis feeds the grid
-  at the M9 pins. The Makefile's comment calls the file committed, and it is not.
+- The slice's ECO stage and the scan stitch scripts of the two levels repeat their session set-up and helper procs.
+  Sharing them changes the slice's stage inputs and so its build. The threshold swap's procs are shared
+  (flow/vt_swap.tcl) since commit f651df9.
+- The top's drop analysis is fed at the bumps since this change: `make cluster-sources` writes their feed points to
+  flow/tlb_cluster/power_sources.toml (generated by flow/tlb_cluster/bump_sources.tcl and committed with it), and
+  signoff/tlb_cluster.toml includes it. `signoff run --only ir` with it on the top build of commit 353ed09 read
+  1.37% on VDD and 1.36% on VSS against 2.25%, where the feed at every M9 pin had read 0.77%.
 - The test of the micro-TLB overlap pick assumes that free entries are filled from the lowest, which the
   specification does not state. The test of a stale L2 hit relies on the broadcast being saturated to hold the hit
   back, and its failing copy was seen to fail at one seed only.
