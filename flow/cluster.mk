@@ -93,8 +93,10 @@ CLUSTER_TCL_BACKEND := $(CLUSTER_TCL_COMMON) flow/tlb_cluster/backend.tcl
 $(eval $(call cluster_stamp,cts,$(CLUSTER_TCL_BACKEND) flow/tlb_cluster/cts.tcl flow/tlb_cluster/clock_report.tcl))
 $(eval $(call cluster_stamp,grt,$(CLUSTER_TCL_BACKEND) flow/tlb_cluster/route_global.tcl))
 $(eval $(call cluster_stamp,route,$(CLUSTER_TCL_BACKEND) flow/tlb_cluster/route_detail.tcl))
-$(eval $(call cluster_stamp,final,$(CLUSTER_TCL_BACKEND) flow/tlb_cluster/final.tcl flow/tlb_cluster/final_report.tcl \
-  flow/tlb_cluster/clock_report.tcl))
+$(eval $(call cluster_stamp,swap,$(CLUSTER_TCL_BACKEND) flow/tlb_cluster/extract.tcl flow/vt_swap.tcl \
+  flow/tlb_cluster/swap_select.tcl flow/tlb_cluster/swap.tcl))
+$(eval $(call cluster_stamp,final,$(CLUSTER_TCL_BACKEND) flow/tlb_cluster/final.tcl flow/tlb_cluster/extract.tcl \
+  flow/tlb_cluster/final_report.tcl flow/tlb_cluster/clock_report.tcl))
 
 # clock tree and repair
 $(CLUSTER_BUILD)/4_cts.odb: $(CLUSTER_BUILD)/3_place.odb $(CLUSTER_BUILD)/stamps/cts.sha
@@ -111,9 +113,16 @@ $(CLUSTER_BUILD)/5_1_grt.odb: $(CLUSTER_BUILD)/4_cts.odb $(CLUSTER_BUILD)/stamps
 $(CLUSTER_BUILD)/5_2_route.odb: $(CLUSTER_BUILD)/5_1_grt.odb $(CLUSTER_BUILD)/stamps/route.sha
 	$(call cluster_run,flow/tlb_cluster/route_detail.tcl,5_2_route,$(CLUSTER_ROUTE_THREADS))
 
+# threshold swap on the extracted routed database
+$(CLUSTER_BUILD)/5_3_swap.odb: $(CLUSTER_BUILD)/5_2_route.odb $(CLUSTER_BUILD)/stamps/swap.sha
+	export CLUSTER_EXTRACT_STAGE=5_2_route; $(call cluster_run,flow/tlb_cluster/extract.tcl,5_3_extract)
+	$(call cluster_run,flow/tlb_cluster/swap_select.tcl,5_3_swap_select)
+	$(call cluster_run,flow/tlb_cluster/swap.tcl,5_3_swap)
+
 # fill, netlist, parasitics and reports
-$(CLUSTER_BUILD)/6_final.odb: $(CLUSTER_BUILD)/5_2_route.odb $(CLUSTER_BUILD)/stamps/final.sha
+$(CLUSTER_BUILD)/6_final.odb: $(CLUSTER_BUILD)/5_3_swap.odb $(CLUSTER_BUILD)/stamps/final.sha
 	$(call cluster_run,flow/tlb_cluster/final.tcl,6_final)
+	export CLUSTER_EXTRACT_STAGE=6_final; $(call cluster_run,flow/tlb_cluster/extract.tcl,6_extract)
 	$(call cluster_run,flow/tlb_cluster/final_report.tcl,6_report)
 	export CLUSTER_CLOCK_STAGE=6_final; $(call cluster_run,flow/tlb_cluster/clock_report.tcl,6_clock_report)
 
@@ -162,10 +171,11 @@ cluster-signoff: $(CLUSTER_SIGNOFF_FILES)
 	signoff run $(CLUSTER_SIGNOFF_TOML) -j 8 --out build/signoff-top
 
 .PHONY: cluster-synth cluster-floorplan cluster-place cluster-sources cluster-check cluster-early cluster-ci
-.PHONY: cluster-cts cluster-grt cluster-route cluster-final cluster-gds cluster-picture
+.PHONY: cluster-cts cluster-grt cluster-route cluster-swap cluster-final cluster-gds cluster-picture
 cluster-cts: $(CLUSTER_BUILD)/4_cts.odb
 cluster-grt: $(CLUSTER_BUILD)/5_1_grt.odb
 cluster-route: $(CLUSTER_BUILD)/5_2_route.odb
+cluster-swap: $(CLUSTER_BUILD)/5_3_swap.odb
 cluster-final: $(CLUSTER_BUILD)/6_final.odb
 cluster-gds: $(CLUSTER_BUILD)/6_final.gds
 cluster-picture: doc/images/cluster_routed.png

@@ -244,3 +244,77 @@ passes 22 of 22 runs, and the static drop is 0.77% on each rail against the top'
   signoff/tlb_cluster.toml --only crossings`` passes its 8 items. The whole run was not repeated.
 
 Every other failure stands in signoff/pending with its figure.
+
+Where the routed build lost its setup
+-------------------------------------
+
+The crossbar's worst path was timed on the global route's database (``5_1_grt.odb``, estimated from the route) and
+on the final one (``6_final.spef``) in one script, with the same slice views. From the slice's clock port to the
+arbiter's D pin:
+
+=============================================== ============== ==============
+Part of the path                                Global route   Extracted
+=============================================== ============== ==============
+Launch: clock at ``u_slice1/core_clk``          463.8 ps       507.8 ps
+Data: slice output to ``bank_req_vpn[28]/D``    1,053.0 ps     1,128.6 ps
+Capture: clock at the arbiter's flop            763.7 ps       739.7 ps
+Slack                                           +20.3 ps       -122.0 ps
+=============================================== ============== ==============
+
+Each 50 um segment of the slices' trunk carried 9.5 fF on the estimate and 12.7 to 13.8 fF extracted, and the data
+nets 10 to 40% more load than estimated. The top's own tree arrived 24 ps earlier. The data path is a chain of
+``BUFx2`` and ``BUFx3`` at about 160 ps per 100 um at SS, where the plan allows 70 ps. On the slew side, the worst
+pin (164.2 ps) is on a 54 um net whose extracted load is 22.6 fF against about 10 fF estimated. The clock slews
+come from leaves of the ungated registers' tree that spanned up to 200 um with 24 flops each: the tree builder's
+clusters kept the size of 24 but not the 40 um diameter.
+
+A threshold swap on the extracted routed database, picked by ``repair_timing -sequence vt_swap`` with an
+incremental global route open and made through odb (the slice's stage), was tried on this build in a scratch
+folder: 2,448 swaps took setup at SS from -122.0 to -88.2 ps (TNS -7,616 to -3,067 ps), with hold unchanged.
+
+Changes for the next build
+--------------------------
+
+- Tree: leaves wider than 50 um are split under a clock buffer for each group of their sinks within 50 um (14
+  leaves under 29 buffers in the build below), and the slices' flops are balanced to 45 ps ahead of the top's on
+  the estimate, so that the routed trunks come out even.
+- Repair: at placement and after the tree, setup repair sees 60 ps more setup uncertainty at the bank arbiters'
+  registers and the slices' clock pins, which capture the crossbar, and design and setup repair leave out
+  ``BUFx2`` and ``BUFx3`` (hold repair may use them). The threshold swap after the global route keeps the 60 ps.
+- A threshold-swap stage on the extracted routed database (``5_3_swap``), shared with the slice through
+  flow/vt_swap.tcl. Extraction moves to a script of its own for both routed stages.
+- The detailed route may run 13 passes, and stops earlier once no marker is left.
+- Design repair with 30% slew margin was tried on the old views (``build/trial-top``) and dropped: it inserted
+  18,725 buffers at placement against 8,806, and setup on the estimate fell from -218 to -302 ps.
+
+Two trials on the views of commit d20a881 ran from the stitched database through the global route, on 4 threads:
+
+============================================ ============== ============== ============== ==============
+Trial                                        Setup at SS    Requests       Grants         Hold at FF
+============================================ ============== ============== ============== ==============
+Build of 353ed09                             -12.2 ps       --             --             -0.1 ps
+Split leaves, balance target, 60 ps extra    -35.3 ps       +14.4 ps       -35.3 ps       +12.6 ps
+Same, no BUFx2 or BUFx3 in setup repair      -45.8 ps       +17.9 ps       -45.8 ps       +13.5 ps
+============================================ ============== ============== ============== ==============
+
+In both, the worst path is the grant from ``u_bank_arbiter0/miss_grant[0]`` to ``u_slice0``, through the OR of the
+eight banks' grants along the band, all of it SLVT and ``BUFx12f`` already: its launching flop is clocked at
+934.5 ps, late in the top's tree, whose flops spread over 335 ps at SS.
+
+Build with these changes through the global route
+-------------------------------------------------
+
+The scripts of the commit that adds this section, by ``make cluster-gds cluster-picture`` on the slice views of
+commit f651df9 (8 threads, 12 for the detailed route).
+The balance ended at -36.2 ps after five delay buffers, and the global route left no overflow:
+
+================================== =====================
+Figure                             Global route
+================================== =====================
+Setup at SS                        -6.4 ps, TNS -6.4 ps
+Setup at FF                        +263.1 ps
+Hold at SS                         +13.6 ps
+Hold at FF                         +14.8 ps
+================================== =====================
+
+Hold repair added 2,811 buffers after the tree and 6,699 before the global route.

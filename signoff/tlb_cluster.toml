@@ -1,4 +1,6 @@
-include = "signoff/tlb_cluster.limits.toml"
+# The bumps' feed points for the drop analysis come from flow/tlb_cluster/power_sources.toml, which
+# flow/tlb_cluster/bump_sources.tcl generates from the power grid (make cluster-sources).
+include = ["signoff/tlb_cluster.limits.toml", "flow/tlb_cluster/power_sources.toml"]
 design = "designs/tlb_cluster.json"
 patience = 4
 

@@ -11,6 +11,14 @@ set clock_cluster_diameter 40
 set clock_balance_tolerance 10
 set clock_balance_buffers 20
 
+# The slices' flops are put this many ps ahead of the top's flops on the placement estimate. In the build of
+# commit 353ed09, balanced to -12.1 ps there, the routed trunk moved the slices' flops 33 ps later and the top's
+# tree moved its flops 22 ps earlier, so that the slices' flops ended 38.9 to 50.4 ps behind the top's at SS.
+set clock_balance_target -45
+
+# A clock leaf wider than this, in x and y together, is split under buffers of its own.
+set clock_leaf_span 50
+
 # The slices' clock trunk has a repeater at least this often, in microns.
 set clock_repeater_spacing 50
 

@@ -60,6 +60,71 @@ if {[llength $tree_loads] != 1} {
 set tree_root [[lindex $tree_loads 0] getInst]
 puts "Clock balance: the top's tree starts at [$tree_root getName] ([[$tree_root getMaster] getName])"
 
+# split the wide leaves
+# The band's ungated registers are few and far apart, and the tree builder clustered them 24 to a leaf whatever the
+# diameter: in the build of commit 353ed09 such leaves spanned up to 200 um, and their routed clock pins reached
+# 146 ps of transition at SS against the 60 ps limit at TT. Each leaf wider than clock_leaf_span gets a clock
+# buffer under each group of its sinks that fits in that span, so that the leaf's own wire only links the groups.
+proc split_wide_leaves {master span_um} {
+  global block
+  set span [ord::microns_to_dbu $span_um]
+  set split 0
+  set added 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || ![string match clknet_leaf_* [$net getName]]} {
+      continue
+    }
+    set sinks {}
+    foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      lappend sinks [list $x $y $pin]
+    }
+    if {[llength $sinks] < 2} {
+      continue
+    }
+    set sinks [lsort -integer -index 0 $sinks]
+    set xs [lmap sink $sinks {lindex $sink 0}]
+    set ys [lmap sink $sinks {lindex $sink 1}]
+    if {[lindex $xs end] - [lindex $xs 0] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] <= $span} {
+      continue
+    }
+    # group the sinks from west to east, each group within the span in x and y together
+    set groups {}
+    set group {}
+    foreach sink $sinks {
+      set candidate [linsert $group end $sink]
+      set gx [lmap item $candidate {lindex $item 0}]
+      set gy [lmap item $candidate {lindex $item 1}]
+      if {[llength $group] && [lindex $gx end] - [lindex $gx 0] + [tcl::mathfunc::max {*}$gy] \
+          - [tcl::mathfunc::min {*}$gy] > $span} {
+        lappend groups $group
+        set candidate [list $sink]
+      }
+      set group $candidate
+    }
+    lappend groups $group
+    foreach group $groups {
+      set pins {}
+      set sx 0.0
+      set sy 0.0
+      foreach sink $group {
+        lassign $sink x y pin
+        lappend pins $pin
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+      }
+      set n [llength $group]
+      insert_buffer -buffer_cell $master -net [$net getName] -load_pins $pins \
+        -location [list [expr {$sx / $n / [$block getDbUnitsPerMicron]}] [expr {$sy / $n / [$block getDbUnitsPerMicron]}]] \
+        -buffer_name clock_leaf_split -net_name clknet_leaf_split
+      incr added
+    }
+    incr split
+  }
+  puts "Clock leaves: $split leaves wider than $span_um um split under $added buffers"
+}
+split_wide_leaves $clock_buffer $clock_leaf_span
+
 # Carry a clock net along the band's top rows from one x to another, with a repeater at least every
 # clock_repeater_spacing microns, and return the net at the far end.
 proc clock_wire {net from to} {
@@ -167,14 +232,16 @@ foreach pin [get_pins -hierarchical */CLK] {
 }
 
 # balance the trunks
-# Clock buffers are added one at a time ahead of the root of whichever tree is early, until the offset changes
-# sign, and the last one goes again if the offset was smaller without it. The delay of a buffer there depends on
-# the load that it takes over from the port, so it is measured each time rather than assumed.
+# Clock buffers are added one at a time ahead of the root of whichever tree is early, until the offset passes its
+# target, and the last one goes again if the offset was nearer the target without it. The delay of a buffer there
+# depends on the load that it takes over from the port, so it is measured each time rather than assumed. The target
+# is clock_balance_target, the offset that the placement estimate should show for the routed trunks to be even.
 set offset [slice_offset]
-puts [format "Clock balance: slice flops %+.1f ps from the top's flops at SS before delay" $offset]
-set early [expr {$offset > 0 ? $tree_root : [lindex $slice_buffers 0]}]
+puts [format "Clock balance: slice flops %+.1f ps from the top's flops at SS before delay, target %+.1f ps" $offset \
+  $clock_balance_target]
+set early [expr {$offset > $clock_balance_target ? $tree_root : [lindex $slice_buffers 0]}]
 set chain {}
-while {abs($offset) > $clock_balance_tolerance && [llength $chain] < $clock_balance_buffers} {
+while {abs($offset - $clock_balance_target) > $clock_balance_tolerance && [llength $chain] < $clock_balance_buffers} {
   set input [$early findITerm A]
   set net [$input getNet]
   set buffer [odb::dbInst_create $block $clock_master clock_delay_buffer_[llength $chain]]
@@ -188,11 +255,12 @@ while {abs($offset) > $clock_balance_tolerance && [llength $chain] < $clock_bala
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   lappend chain $buffer
-  set previous $offset
+  set previous [expr {$offset - $clock_balance_target}]
   set offset [slice_offset]
+  set error [expr {$offset - $clock_balance_target}]
   puts [format "Clock balance: %d delay buffers, slice flops %+.1f ps from the top's flops" [llength $chain] $offset]
-  if {$offset * $previous < 0} {
-    if {abs($previous) < abs($offset)} {
+  if {$error * $previous < 0} {
+    if {abs($previous) < abs($error)} {
       $input disconnect
       $input connect $net
       odb::dbInst_destroy $buffer
@@ -225,11 +293,17 @@ report_worst_slack -min
 # cost setup, and setup repair runs once more after it.
 set_repair_targets
 unset_case_analysis [get_ports {scan_en test_mode}]
+keep_weak_buffers_out
 repair_design
 set_case_analysis 0 [get_ports test_mode]
+tighten_band_paths
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
+let_weak_buffers_in
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -allow_setup_violations
+keep_weak_buffers_out
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
+let_weak_buffers_in
+restore_band_paths
 set_case_analysis 0 [get_ports scan_en]
 
 # legalize

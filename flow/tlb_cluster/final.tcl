@@ -1,6 +1,6 @@
 # Cluster top fill, netlist and extraction
 
-set input 5_2_route
+set input 5_3_swap
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] open.tcl]
 source [file join [file dirname [info script]] backend.tcl]
@@ -22,22 +22,10 @@ filler_placement $fillers
 check_placement -verbose
 global_connect
 
-# write the database and the DEF before extraction, which drops the router's patches
-# Fill and taps stay out of the netlist, because they have no Liberty and no function.
+# write the database, the DEF and the netlist
+# Fill and taps stay out of the netlist, because they have no Liberty and no function. Extraction follows in
+# extract.tcl, a session of its own, because it drops the router's patches.
 write_db $build/6_final.odb
 write_def $build/6_final.def
 write_verilog -remove_cells [concat $fillers TAPCELL_ASAP7_75t_L] $build/6_final.v
 puts "Saved $build/6_final.odb, 6_final.def and 6_final.v"
-
-# extract with the kit's one set of rules
-# ASAP7 has one rule set, so the same SPEF serves both corners, read once for each.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/6_final.spef
-
-# stop on an empty extraction
-# The extractor only warns when no net has wires, and then writes no file.
-if {![file exists $build/6_final.spef] || [file size $build/6_final.spef] == 0} {
-  error "extraction wrote no parasitics to $build/6_final.spef"
-}
-puts "Saved $build/6_final.spef"

@@ -5,9 +5,7 @@ set input 6_final
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] open.tcl]
 set_propagated_clock [all_clocks]
-foreach corner $corners {
-  read_spef -corner $corner $build/6_final.spef
-}
+read_stage_parasitics 6_final
 set reports $build/reports
 puts "Routed timing with the slice views of [string trim [exec cat $::env(SLICE_VIEWS)/SOURCE]]"
 

@@ -58,6 +58,26 @@ if {![info exists ::clock_tree_built]} {
   set_clock_latency [expr {-[slice_insertion [lindex $corners 0]]}] [get_pins u_slice*/core_clk]
 }
 
+# keep the weakest buffers off the band's long nets
+# Design repair buffers a long net with the smallest buffer that meets the transition target, and timing repair
+# sized few of them up: in the build of commit 353ed09 the crossbar requests crossed the band on chains of BUFx2
+# and BUFx3 at about 160 ps per 100 um at SS, where the plan allows 70. Design and setup repair leave them out, and
+# hold repair, which wants small delays, may use them.
+set weak_buffers {BUFx2_ASAP7* BUFx3_ASAP7*}
+proc keep_weak_buffers_out {} {
+  set_dont_use $::weak_buffers
+}
+proc let_weak_buffers_in {} {
+  unset_dont_use $::weak_buffers
+}
+
+# Read a routed stage's extracted parasitics for each corner.
+proc read_stage_parasitics {stage} {
+  foreach corner $::corners {
+    read_spef -corner $corner $::build/$stage.spef
+  }
+}
+
 # parasitics estimate
 # Clock nets are estimated on M5, whose resistance is far below the platform's average clock wire. Signal nets
 # are estimated on M2. The global route put the band's long nets on M2 to M6 with their vias, and their repeated
@@ -76,4 +96,31 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 proc set_repair_targets {} {
   set_max_transition 90 [current_design]
   set_max_transition 70 -clock_path [all_clocks]
+}
+
+# tighten the band's long paths for repair
+# The band's long wires lose more to routing than the estimates show: in the build of commit 353ed09 the crossbar
+# requests from the slices to the bank arbiters read -12.2 ps on the global route's estimate and -122.0 ps
+# extracted, 75 ps of it on the data path. While repairing on an estimate, the setup uncertainty at the clock pins
+# that capture these paths, the bank arbiters' registers and the slices, is raised by band_setup_extra ps, and
+# restored after.
+set band_setup_extra 60
+proc band_capture_pins {} {
+  return [concat [get_pins -hierarchical u_bank_arbiter*/*/CLK] [get_pins u_slice*/core_clk]]
+}
+proc sdc_setup_uncertainty {} {
+  global constraints
+  set file [open $constraints]
+  set text [read $file]
+  close $file
+  if {![regexp {set_clock_uncertainty -setup ([0-9.]+) \[all_clocks\]} $text -> value]} {
+    error "no setup uncertainty for all clocks in $constraints"
+  }
+  return $value
+}
+proc tighten_band_paths {} {
+  set_clock_uncertainty -setup [expr {[sdc_setup_uncertainty] + $::band_setup_extra}] [band_capture_pins]
+}
+proc restore_band_paths {} {
+  set_clock_uncertainty -setup [sdc_setup_uncertainty] [band_capture_pins]
 }

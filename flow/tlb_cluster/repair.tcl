@@ -24,9 +24,13 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 # would only partly mend.
 estimate_parasitics -placement
 set_repair_targets
+keep_weak_buffers_out
 repair_design
+tighten_band_paths
 repair_timing -setup -repair_tns 100 -skip_buffer_removal
+restore_band_paths
 repair_design
+let_weak_buffers_in
 report_wns
 report_tns
 

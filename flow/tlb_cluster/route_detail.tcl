@@ -21,11 +21,11 @@ foreach {line corner wns} [regexp -all -inline -line {^setup_wns_ps (\S+) (\S+)$
 }
 
 # route on the layers that global routing set in the database
-# The router stops after its iteration 3, four passes, however many markers are left. On 8 threads the grid with
-# M5 straps took 51, 73, 43 and 36 minutes for them and left 491 markers, so an open-ended run does not fit a
-# working session. The markers that remain are counted in the report and by sign-off's drc. Each pass writes its
-# markers, so that their places can be read while the route runs.
-set route_passes 3
+# The router stops after its iteration 12, or before once no marker is left. In the build of commit 353ed09 on 12
+# threads, the first four passes took 57 minutes and left 12,730, 2,512, 2,241 and 100 markers, the last pass 6
+# minutes, and the 100 markers stood in sign-off's routing, drc and lvs. Later passes work only where markers are
+# left. Each pass writes its markers, so that their places can be read while the route runs.
+set route_passes 12
 read_db $build/5_1_grt.odb
 detailed_route -output_drc $reports/5_2_route_drc.rpt -drc_report_iter_step 1 -droute_end_iter $route_passes \
   -verbose 1

@@ -64,7 +64,9 @@ global_route -congestion_iterations 100 -resistance_aware -critical_nets_percent
 # buffering here would need an incremental route, which undid the layer assignment above. With the band's M3
 # straps the route read -75.3 ps at SS, below the detailed route's floor.
 estimate_parasitics -global_routing
+tighten_band_paths
 repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -skip_last_gasp
+restore_band_paths
 
 # check antennas
 # ASAP7's technology LEF has no antenna rules, so this only confirms that nothing is found.
