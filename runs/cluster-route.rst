@@ -318,3 +318,49 @@ Hold at FF                         +14.8 ps
 ================================== =====================
 
 Hold repair added 2,811 buffers after the tree and 6,699 before the global route.
+
+The detailed route took 53 minutes on 12 threads and ended with no marker after six passes: 12,532, 2,760,
+2,179, 108, 2 and 0. The swap stage picked 1,036 cells, all to SLVT. From ``reports/6_summary.txt``,
+``logs/5_3_swap.log`` and ``logs/6_clock_report.log``:
+
+=============================== ===================== ===================== =====================
+Figure                          Detailed route        After the swap        Build of 353ed09
+=============================== ===================== ===================== =====================
+Setup at SS                     -85.1 ps, TNS -5,075  -69.7 ps, TNS -1,840  -122.0 ps, TNS -7,616
+Setup at FF                     +296.2 ps             +296.2 ps             +316.3 ps
+Hold at SS                      -0.0 ps               -0.0 ps               +4.4 ps
+Hold at FF                      -0.2 ps               -0.2 ps               -11.0 ps
+Crossbar requests at SS         --                    -42.5 ps              -122.0 ps
+Crossbar grants at SS           --                    -69.7 ps              -17.4 ps
+Slices' flops from the top's    --                    +9.9 to +20.3 ps      +38.9 to +50.4 ps
+Data pins over 120 ps at SS     --                    217, worst 161.2 ps   217, worst 164.2 ps
+=============================== ===================== ===================== =====================
+
+The worst path is now the grant from ``u_bank_arbiter0/miss_grant[0]`` to ``u_slice0``, launched at 906.2 ps in the
+top's tree, whose flops spread from 639.4 to 954.6 ps at SS. The routed trunk again moved the slices' flops about
+50 ps later against the top's than the estimate had them, as the balance target assumed. ``make targets-slice
+targets-top targets-channels``: the top's SLVT share is 22.1% (12,621 of 57,016 cells), the channels 9.94 to 10.37
+um. ``make cluster-scan-sim`` passed all 36 chains of the routed netlist (141 s), and ``make
+cluster-scan-sim-broken`` failed on chain 34 alone.
+
+Sign-off of this build
+~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/tlb_cluster.toml -j 12 --record --out build/signoff-top`` (72 minutes, the routing check the
+longest) ended ``SIGNOFF FAIL tlb_cluster (not signed off): 23 passed; failed: routing, drc, lvs, slack, clocks;
+open: electrical``. Routing, drc, lvs and clocks failed only on the pending rows of the last build, which had
+nothing left under them (``nothing fails under the pending row ...: remove the row``): the router's markers, the
+shorts, the DRC markers, the clock slews (worst 48.5 ps at TT against 60 ps) and the port registers' skew (60.5 ps
+at SS against 62.5 ps) are gone. The drop, fed at the 864 feed points of each rail's bumps, is 1.37% on VDD and
+1.36% on VSS against 2.25%. What fails:
+
+- slack: setup at SS by 69.7 ps on 83 endpoints, the crossbar as above, and hold by 0.014 to 0.158 ps on one scan
+  path of a bank arbiter at each corner, in both modes.
+- electrical: 217 pins over 120 ps at SS (the worst 161.2 ps), 2 at TT and 2 at FF, in both modes.
+
+The stale rows are taken out of signoff/pending and the remaining rows carry this build's figures. A run of
+``--only slack,electrical`` with the new rows checks that they match; the whole run was not repeated.
+
+With the new rows, ``signoff run signoff/tlb_cluster.toml --only slack,electrical -j 10 --out
+build/signoff-top-slack`` ended ``SIGNOFF PARTIAL``, with both groups ``OPEN``: every failing item stands under a
+row.

@@ -198,3 +198,20 @@ slices miss setup by 36.8 ps at SS, which the slice's timing view hides at the t
 ps worse than the top's own figure. Inside the slices, hold at FF is at least +1.1 ps flat, where the slice alone has +4.2
 ps in func. Flat timing is therefore not met, and the three misses stand in signoff/pending under the keys
 ``flat-timing/func/SS``, ``flat-timing/func/FF`` and ``flat-timing/shift/FF``.
+
+Routed run on the slice of commit f651df9 and the top of commit 00c48a5
+-----------------------------------------------------------------------
+
+========== ========== ============ ============ ============ ============ ==================================
+Mode       Corner     Setup WNS    Hold WNS     Into slices  Top alone    Flat against top alone
+========== ========== ============ ============ ============ ============ ==================================
+func       SS         -89.4 ps     -0.0 ps      setup -89.4  setup -69.7  setup -19.7 ps
+func       FF         +285.3 ps    -2.5 ps      hold -2.5    hold -0.2    hold -2.3 ps
+shift      SS         +1,065.6 ps  -0.0 ps      --           --           --
+shift      FF         +1,159.0 ps  -2.5 ps      hold -2.5    hold -0.2    hold -2.3 ps
+========== ========== ============ ============ ============ ============ ==================================
+
+The first run of this build passed ``shift`` at SS: the verdict compared the report's figures, rounded to 0.1 ps,
+and the top's hold miss of 0.014 ps at SS read -0.0. The verdict now reads the timer's unrounded worst slack, and
+the second run fails all four sessions, ``shift`` at SS among them. The misses stand in signoff/pending under the
+keys ``flat-timing/func/SS``, ``flat-timing/func/FF``, ``flat-timing/shift/SS`` and ``flat-timing/shift/FF``.

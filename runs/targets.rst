@@ -125,3 +125,22 @@ sign-off runs of both in ``build/signoff-slice`` and ``build/signoff-top``, and 
 
 The channels between the routed slices are 9.936 to 10.368 um. The top's SLVT share rose from 14.7% at placement
 to 19.4%, mostly from the threshold swaps of its repair after the tree.
+
+Slice of commit f651df9 and top of commit 00c48a5
+-------------------------------------------------
+
+``make targets`` ran on the slice built with ``scan_en``'s shift budget in its hold repair and on the top built on
+it, with the sign-off runs of both, and passed every target::
+
+    slice slvt_cells                   8.4% (3190 of 38130)         limit at most 25.0%                PASS
+    slice core_outline                 102.384 x 180.360 um         limit 102.384 x 180.36 um          PASS
+    slice utilization                  54.33%                       limit 54.0 +- 3.0%                 PASS
+    slice hold_buffer_area             4.45% (3836, 279.6 um2)      limit under 8.0%                   PASS
+    slice utilization_vs_signoff       54.33% against 54.33%        limit 0.05 points apart            PASS
+    top   slvt_cells                   22.1% (12621 of 57016)       limit at most 25.0%                PASS
+    ir    VDD      slice 0.492% (share 0.75%) + top 1.373% (share 2.25%) = 1.865%  limit at most 3%  PASS
+    ir    VSS      slice 0.539% (share 0.75%) + top 1.356% (share 2.25%) = 1.896%  limit at most 3%  PASS
+
+The channels are 9.936 to 10.368 um. The top's drop is now fed at the bumps' 864 feed points a rail, where the
+earlier run fed it at every M9 pin, so its share rose from 0.77% to 1.37%. The top's SLVT share rose to 22.1% with
+the 1,036 cells of the threshold swap after routing.

@@ -212,8 +212,10 @@ if {$parasitics && [llength $unannotated] > $unannotated_max} {
 # measure the worst slack and its sum
 step "timing"
 set figures {}
+set raw_worst {}
 foreach {side delay} {setup max hold min} {
   set worst [worst_slack -$delay]
+  dict set raw_worst $side $worst
   set total [total_negative_slack -$delay]
   foreach value [list $worst $total] {
     if {![string is double -strict $value] || abs($value) > 1e20} {
@@ -336,8 +338,9 @@ close $file
 puts $line
 puts "$label: wrote $report_file"
 
-# Exit 2 on a timing miss, so that the driver can tell it from a run that could not complete.
-if {[dict get $figures setup_wns_ps] < 0 || [dict get $figures hold_wns_ps] < 0} {
+# Exit 2 on a timing miss, so that the driver can tell it from a run that could not complete. The verdict reads the
+# timer's own figures: the report's are rounded to 0.1 ps, and a miss of 0.014 ps read -0.0 there and passed.
+if {[dict get $raw_worst setup] < 0 || [dict get $raw_worst hold] < 0} {
   puts "$label: FAIL, negative slack"
   exit 2
 }

@@ -17,8 +17,8 @@ it from the placed database's DEF.
 
 ![Routed cluster](doc/images/cluster_routed.png)
 
-The top as routed by `make cluster-route cluster-gds cluster-picture` (the flow of commit 353ed09, on the routed
-slice's views of commit d20a881), drawn from the final DEF with the filler cells that cover the band and channels.
+The top as routed by `make cluster-gds cluster-picture` (the flow of commit 00c48a5, on the routed slice's views
+of commit f651df9), drawn from the final DEF with the filler cells that cover the band and channels.
 
 ## Targets and results
 
@@ -30,25 +30,25 @@ through them is an estimate. Both levels are routed and have been through a whol
 |---|---|---|---|
 | Setup uncertainty | 38 ps | 38 ps in every SDC | constraints/ |
 | Hold uncertainty | 5 ps | 5 ps in every SDC | constraints/ |
-| Max transition, data | 120 ps (B0: 90 ps) | slice: none over, worst 100.4 ps at SS; top: 217 pins over 120 ps extracted, worst 164.2 ps | slice sign-off of f651df9; top build of 353ed09 |
+| Max transition, data | 120 ps (B0: 90 ps) | slice: none over, worst 100.4 ps at SS; top: 217 pins over 120 ps at SS, worst 161.2 ps, and 2 at TT and FF | sign-off runs on the builds of f651df9 and 00c48a5 |
 | Port budgets | SM 550/500 ps, PA 625 ps, walker and fault 450 ps, register 2 ns | as locked, in the top's SDC | constraints/ |
 | Slice setup at SS | WNS >= 0 | +10.3 ps, TNS 0, extracted, after 10 threshold swaps (sign-off: +10.5 ps) | slice build of f651df9 |
 | Slice sign-off | SIGNOFF PASS | SIGNOFF PASS: 27 checks pass, 7 not applicable | slice sign-off of f651df9 |
-| Top sign-off | SIGNOFF PASS | FAIL: 21 checks pass; slack, electrical, clocks, routing, lvs and drc listed in signoff/pending, crossings listed after the run | top sign-off of the build on d20a881 |
+| Top sign-off | SIGNOFF PASS | FAIL: 23 checks pass; slack and electrical fail as listed in signoff/pending; routing, drc, lvs and clocks failed only on the last build's pending rows, taken out since | top sign-off of the build of 00c48a5 |
 | Slice hold | >= 0 at SS and FF | +20.9 ps at SS and +3.8 ps at FF in both modes, extracted | slice build and sign-off of f651df9 |
-| Top setup WNS at SS | >= -60 ps at placement | -210.1 ps with ideal clocks; -199.2 ps after the tree; -12.2 ps after global route; -122.0 ps routed and extracted | top build on the slice of d20a881 |
-| Top hold | >= 0 at SS and FF | +0.8 ps at SS, -0.1 ps at FF after global route; +4.4 ps at SS, -11.0 ps at FF extracted | top build on the slice of d20a881 |
+| Top setup WNS at SS | >= -60 ps at placement | -205.6 ps at placement; -196.9 ps after the tree; -6.4 ps after global route; -85.1 ps routed and -69.7 ps after the threshold swap, extracted (sign-off: -69.7 ps) | top build of 00c48a5 |
+| Top hold | >= 0 at SS and FF | +13.6 ps at SS, +14.8 ps at FF after global route; -0.0 ps at SS, -0.2 ps at FF extracted (sign-off: -0.014 ps at SS, -0.158 ps at FF, one scan path each) | top build of 00c48a5 |
 | VA to PA on a hit | at most 5 cycles | 3 | bench, `+test=workload` |
 | Lookups per cycle | at least 7.9 | 8.000 | bench, `+test=workload` |
 | Walker response to wake | at most 5 cycles | 5, in the workload and over all runs | bench |
 | Slice logic cells | about 25,000 | 24,862 | slice synthesis |
 | Slice utilization | 54% | 54.3% routed at the 102.384 x 180.36 um core | slice build of f651df9 |
-| Channels between slices | at most 12 um | 9.94 to 10.37 um, routed | `make targets` on the top's build |
-| SLVT share | at most 25% per level | slice 8.4% and top 19.4%, routed | `make targets` on both levels' builds |
+| Channels between slices | at most 12 um | 9.94 to 10.37 um, routed | `make targets` on the top's build of 00c48a5 |
+| SLVT share | at most 25% per level | slice 8.4% and top 22.1%, routed | `make targets` on the builds of f651df9 and 00c48a5 |
 | Hold buffers | under 8% of slice cell area | 4.45% (3,836 buffers, 279.6 um2) | slice build of f651df9 |
-| Static IR drop | 0.75% slice, 2.25% top | slice 0.49% VDD, 0.54% VSS; top 0.77% each; sums 1.26% and 1.31% against 3% | both sign-off runs, `make targets` |
+| Static IR drop | 0.75% slice, 2.25% top | slice 0.49% VDD, 0.54% VSS; top 1.37% VDD, 1.36% VSS fed at the bumps; sums 1.87% and 1.90% against 3% | both sign-off runs, `make targets` |
 | Slice power | | 52.4 mW at TT on the workload (estimate: the SRAMs have a typical view only) | slice sign-off of f651df9 |
-| Scan shift through every chain | every chain passes; a cut chain fails | slice: 4 chains pass on the routed netlist of f651df9, a cut chain 2 fails; top: 36 chains pass on the routed netlist, a cut chain 34 fails | scan shift runs on both levels' builds |
+| Scan shift through every chain | every chain passes; a cut chain fails | slice: 4 chains pass on the routed netlist of f651df9, a cut chain 2 fails; top: 36 chains pass on the routed netlist of 00c48a5, a cut chain 34 fails | scan shift runs on both levels' builds |
 | Coverage | 90% lines and branches | top 100% lines, 99.6% branches; slice 100% and 100% | `signoff --only coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | top 30 of 30 and 19 of 20; slice 30 of 30 and 20 of 20 | `signoff --only mutants` |
 
@@ -65,23 +65,21 @@ routed slice is at 54.3% there.
 
 ## What is open
 
-- The top's sign-off. Its whole run on the build of commit 353ed09 (`signoff run signoff/tlb_cluster.toml -j 12
-  --record`) fails these checks, each listed with its figure in signoff/pending (runs/cluster-route.rst):
-  - slack: setup -122.0 ps at SS on the crossbar requests, where the global route had estimated -12.2 ps, and
-    hold -1.5 ps at FF on six SM request inputs of a slice. On its routed wires the slices' clock trunk reaches
-    their flops 39 to 50 ps after the top's flops. No repair runs after the detailed route.
-  - electrical: 217 pins over 120 ps at SS, the worst 164.2 ps. clocks: 96 clock pins over 60 ps at TT, and the
-    port registers' skew (90.5 ps at SS against 62.5 ps).
-  - lvs and drc: 8 shorts and 17 DRC markers in six rules, from the 100 markers that the detailed route left when
-    it stopped after its fourth pass as committed. That pass took 6 minutes, so the bound can rise.
-  - crossings: the run failed on 71 crossings of the register port that the configuration did not list. They are
-    listed now (commit 4d646ec), and `signoff run --only crossings` passes. The whole run has not been repeated.
-  The scan shift simulation of the routed top passes through all 36 chains, and its run with chain 34 cut fails
-  on that chain alone. The reset pins' release in shift, which had missed removal by 12 ps, now meets it by
-  30.0 ps at FF.
+- The top's sign-off. Its whole run on the build of commit 00c48a5 (`signoff run signoff/tlb_cluster.toml -j 12
+  --record`) fails two checks, each item listed with its figure in signoff/pending (runs/cluster-route.rst):
+  - slack: setup -69.7 ps at SS on 83 endpoints of the crossbar, the worst the grant from bank 0's arbiter to
+    slice 0 through the OR of the eight banks' grants, launched late in the top's tree, whose flops spread over
+    315 ps at SS. Hold misses by 0.014 to 0.158 ps on one scan path of a bank arbiter at each corner. The routed
+    wires still lose 50 to 80 ps against the global route's estimate, and the threshold swap after routing won
+    back 15 ps; sizing or buffering there needs a detailed route of the ECO, which has not been run.
+  - electrical: 217 pins over 120 ps at SS (the worst 161.2 ps), 2 at TT and 2 at FF, on nets whose routed load is
+    up to twice the placement estimate's. No repair runs on routed wires.
+  Routing, drc, lvs and clocks now pass but for the last build's pending rows, which have been taken out; a run of
+  `--only slack,electrical` checked the new rows, and the whole run has not been repeated with them.
 - Flat timing across the hierarchy (`make flat-timing`, runs/flat-timing.rst) fails on the routed netlists: setup
-  -125.5 ps at SS, with paths into the slices at -36.8 ps, and hold -3.8 ps at FF into the slices in both modes.
-  `make targets` passes every target on the routed builds of both levels.
+  -89.4 ps at SS into the slices, 19.7 ps worse than the top alone, and hold -2.5 ps at FF into the slices in both
+  modes, and hold by under 0.05 ps at SS in the top. `make targets` passes every target on the routed builds of both
+  levels.
 - The scan shift simulation never lowers `scan_en`, so capture is not simulated.
 - One of the top's control mutants survives: the reset of a slice's second request register (`req1_valid` in
   `u_slice4`) held off. `make mutant-proofs` proves by k-induction that the request stage and this mutant are equal
@@ -91,10 +89,6 @@ routed slice is at 54.3% there.
 - The slice's ECO stage and the scan stitch scripts of the two levels repeat their session set-up and helper procs.
   Sharing them changes the slice's stage inputs and so its build. The threshold swap's procs are shared
   (flow/vt_swap.tcl) since commit f651df9.
-- The top's drop analysis is fed at the bumps since this change: `make cluster-sources` writes their feed points to
-  flow/tlb_cluster/power_sources.toml (generated by flow/tlb_cluster/bump_sources.tcl and committed with it), and
-  signoff/tlb_cluster.toml includes it. `signoff run --only ir` with it on the top build of commit 353ed09 read
-  1.37% on VDD and 1.36% on VSS against 2.25%, where the feed at every M9 pin had read 0.77%.
 - The test of the micro-TLB overlap pick assumes that free entries are filled from the lowest, which the
   specification does not state. The test of a stale L2 hit relies on the broadcast being saturated to hold the hit
   back, and its failing copy was seen to fail at one seed only.
