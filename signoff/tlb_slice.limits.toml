@@ -36,3 +36,19 @@ ir_drop_pct = 0.75
 macro_mw.fakeram_32x46 = 1.5
 macro_mw.fakeram7_256x34 = 4.0
 macro_mw.fakeram_256x64 = 4.0
+
+# outline fixed at RTL freeze: core 102.384 x 180.36 um at 54% utilization, die 106.704 x 184.68 um
+[[goal]]
+figure = "die_area_um2"
+min = 19706.0
+max = 19706.2
+
+[[goal]]
+figure = "die_width_um"
+min = 106.70
+max = 106.71
+
+[[goal]]
+figure = "die_height_um"
+min = 184.67
+max = 184.69
