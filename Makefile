@@ -14,6 +14,7 @@ all: ci
 -include tests/scan/scan.mk
 -include tests/mutants/mutants.mk
 -include model/murphi/model.mk
+-include tests/wake/wake.mk
 
 # function checks of both levels
 lock:
@@ -40,7 +41,7 @@ cluster-early-synth: slice-abstract-placed
 	$(SIGNOFF) run signoff/tlb_cluster.toml --early build/tlb_cluster/1_synth.v --out build/ci/cluster-early
 
 # landing checks: the function checks beside the flow, which runs the slice through placement
-ci-function: lock function-cluster function-slice fourstate mutant-proofs
+ci-function: lock function-cluster function-slice fourstate mutant-proofs wake
 
 ci-flow: slice-ci cluster-early-synth
 
@@ -61,5 +62,5 @@ signoff:
 	$(MAKE) cluster-signoff || status=1; \
 	$(MAKE) slice-scan-sim cluster-scan-sim || status=1; \
 	$(MAKE) flat-timing targets || status=1; \
-	$(MAKE) fourstate || status=1; \
+	$(MAKE) fourstate wake || status=1; \
 	exit $$status
