@@ -215,3 +215,33 @@ The first run of this build passed ``shift`` at SS: the verdict compared the rep
 and the top's hold miss of 0.014 ps at SS read -0.0. The verdict now reads the timer's unrounded worst slack, and
 the second run fails all four sessions, ``shift`` at SS among them. The misses stand in signoff/pending under the
 keys ``flat-timing/func/SS``, ``flat-timing/func/FF``, ``flat-timing/shift/SS`` and ``flat-timing/shift/FF``.
+
+Slice views without the derates
+-------------------------------
+
+Flat timing read the paths into the slices 19.7 ps worse at SS than the top alone, and hold 2.3 ps worse at FF.
+``write_timing_model`` ignores ``set_timing_derate``: views written from the routed slice with and without the
+functional SDC's derates came out identical. A view's setup check at an input is the slice's own data path plus
+the flop's setup minus its clock insertion, all without the 5% on-chip variation, while flat timing applies the late
+derate to that data path and the early one to the 332 ps of clock tree inside the slice. Outputs need nothing, since
+the top's own derates apply to the view's clock-to-output arcs as flat timing applies them to the paths inside.
+
+``flow/tlb_slice/views.tcl`` now times every input after writing the model, launched at the clock's edge, once
+without and once with the derates of ``constraints/tlb_slice.func.sdc``, and adds the difference of each input's
+worst setup and hold slack to its scalar check values in the view. A missing path for a check, or a check that is
+not scalar, stops the script. On the routed slice of commit f651df9 it changed 888 values of 222 inputs, setup by up
+to 56.8 ps at SS (35.3 ps at FF), about 20 ps on the ports registered next to their pins.
+
+The routed top of commit 00c48a5 was timed again with these views (``read_spef`` of its ``6_final.spef``, one
+corner a session, against flat timing of the same build):
+
+================================ ============== ============== ==============
+Figure                           Old views      New views      Flat timing
+================================ ============== ============== ==============
+Setup into the slices at SS      -69.7 ps       -88.8 ps       -89.4 ps
+Hold into the slices at FF       +11.2 ps       -1.8 ps        -2.5 ps
+================================ ============== ============== ==============
+
+The top now repairs against what flat timing sees, to within a ps. At SS the new views also show hold -5.6 ps on
+an SM request input into ``u_slice1``, a port path whose budget counts from the mean arrival of the registers in the
+session, which in flat timing includes the slices' registers. The top's hold repair treats it as any other miss.
