@@ -38,7 +38,7 @@ $(CLUSTER_BUILD)/stamps/$(1).sha: cluster-always
 	if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; echo "cluster $(1): inputs changed"; fi
 endef
 
-CLUSTER_TCL_COMMON := flow/load.tcl flow/tlb_cluster/open.tcl $(CLUSTER_SDC) $(CLUSTER_SLICE_VIEWS)
+CLUSTER_TCL_COMMON := flow/load.tcl flow/tlb_cluster/open.tcl flow/tlb_cluster/wire_rc.tcl $(CLUSTER_SDC) $(CLUSTER_SLICE_VIEWS)
 $(eval $(call cluster_stamp,synth,$(CLUSTER_SYNTH_FILES) $(CLUSTER_JSON) $(CLUSTER_CONFIG) $(CLUSTER_SDC) $(CLUSTER_SLICE_VIEWS),$(CLUSTER_SYNTH_FILES) $(CLUSTER_DONT_USE)))
 $(eval $(call cluster_stamp,floorplan,$(CLUSTER_TCL_COMMON) flow/tlb_cluster/floorplan.tcl flow/tlb_cluster/pins.tcl))
 $(eval $(call cluster_stamp,scan,$(CLUSTER_TCL_COMMON) flow/scan_swap.tcl flow/tlb_cluster/scan.tcl))
@@ -118,6 +118,14 @@ $(CLUSTER_BUILD)/5_3_swap.odb: $(CLUSTER_BUILD)/5_2_route.odb $(CLUSTER_BUILD)/s
 	export CLUSTER_EXTRACT_STAGE=5_2_route; $(call cluster_run,flow/tlb_cluster/extract.tcl,5_3_extract)
 	$(call cluster_run,flow/tlb_cluster/swap_select.tcl,5_3_swap_select)
 	$(call cluster_run,flow/tlb_cluster/swap.tcl,5_3_swap)
+
+# wire values fitted to extraction
+# flow/tlb_cluster/wire_rc.tcl is generated from a routed build's database and SPEF and committed, so that every
+# estimate of the next build uses them. This writes it again from the current build.
+.PHONY: cluster-wire-rc
+cluster-wire-rc: $(CLUSTER_BUILD)/5_3_swap.odb
+	PROJECT_ROOT=$(CURDIR) RC_FIT_BUILD="$(CLUSTER_BUILD)/5_2_route.odb of commit $$(git rev-parse --short HEAD)" \
+	  openroad -no_init -threads 2 -exit scripts/fit_wire_rc.tcl
 
 # fill, netlist, parasitics and reports
 $(CLUSTER_BUILD)/6_final.odb: $(CLUSTER_BUILD)/5_3_swap.odb $(CLUSTER_BUILD)/stamps/final.sha

@@ -6,15 +6,13 @@ set clock_buffer BUFx12_ASAP7_75t_L
 set clock_cluster_size 24
 set clock_cluster_diameter 40
 
-# The slices' flops and the top's flops are balanced to within this many ps at SS, by at most this many delay
-# buffers.
-set clock_balance_tolerance 10
-set clock_balance_buffers 20
+# Each tap's band flops are balanced to its slice's flops, and its clock gates' flops to its ungated flops, to
+# within this many ps at SS on the placement estimate. Half a delay buffer is the finest step.
+set clock_balance_tolerance 12
 
-# The slices' flops are put this many ps ahead of the top's flops on the placement estimate. In the build of
-# commit 353ed09, balanced to -12.1 ps there, the routed trunk moved the slices' flops 33 ps later and the top's
-# tree moved its flops 22 ps earlier, so that the slices' flops ended 38.9 to 50.4 ps behind the top's at SS.
-set clock_balance_target -45
+# The band's flops are put this many ps behind the slices' flops. Both hang on the same spine, so the spine's routed
+# wires move them alike.
+set clock_balance_target 0
 
 # A clock leaf wider than this, in x and y together, is split under buffers of its own.
 set clock_leaf_span 50

@@ -115,6 +115,58 @@ foreach clock [dict keys $clocks] {
   }
 }
 
+# insertion and skew by tap
+# Each tap of the spine clocks one column's band flops, directly and through its clock gates. Skew is the spread of
+# the late arrivals, so that the derates' spread between early and late stays out of it, and the band's skew is that
+# of every tap's flops together.
+set block [ord::get_db_block]
+foreach corner $corners {
+  puts "\nTaps of core_clk, corner [string toupper $corner]"
+  puts [format "  %-4s %6s %9s %9s %9s %9s %11s" tap flops "min ps" "mean ps" "max ps" "skew ps" "slice ps"]
+  puts "  late arrivals; the slice's flops at its pin plus its own insertion delay"
+  set band {}
+  set taps 0
+  for {set k 0} {[$block findInst band_clock_tap_$k] ne "NULL"} {incr k} {
+    set late {}
+    set early {}
+    foreach pin [clock_flops_below [get_nets -of_objects [get_pins band_clock_tap_$k/Y]]] {
+      foreach side {max min} {
+        foreach found [rise_latencies $pin $side] {
+          lassign $found scene clock value
+          if {$scene eq $corner && $clock eq "core_clk"} {
+            lappend [expr {$side eq "max" ? "late" : "early"}] $value
+          }
+        }
+      }
+    }
+    if {![llength $late]} {
+      error "no core_clk arrival at the flops of tap $k"
+    }
+    set slice {}
+    foreach side {max} {
+      foreach found [rise_latencies [get_pins u_slice$k/core_clk] $side] {
+        lassign $found scene clock value
+        if {$scene eq $corner && $clock eq "core_clk"} {
+          lappend slice [expr {$value + [slice_insertion $corner]}]
+        }
+      }
+    }
+    set low [tcl::mathfunc::min {*}$late]
+    set high [tcl::mathfunc::max {*}$late]
+    set mean [expr {[tcl::mathop::+ {*}$late] / double([llength $late])}]
+    puts [format "  %-4d %6d %9.1f %9.1f %9.1f %9.1f %11.1f" $k [llength $late] $low $mean $high [expr {$high - $low}] \
+      [expr {[lindex $slice 0]}]]
+    lappend band $low $high
+    incr taps
+  }
+  if {!$taps} {
+    error "no tap of the clock spine found"
+  }
+  set skew [expr {[tcl::mathfunc::max {*}$band] - [tcl::mathfunc::min {*}$band]}]
+  puts [format "BAND core_clk %s skew_ps %.1f taps %d" $corner $skew $taps]
+}
+puts ""
+
 # skew between launching and capturing registers, with the slices' own insertion
 foreach corner $corners {
   report_clock_skew -setup -scenes $corner -include_internal_latency -digits 1

@@ -33,8 +33,8 @@ foreach port {core_clk reg_clk} {
 
 # take the slices' clock pins off core_clk
 # The tree builder would hang the slices and the clock gates on one macro tree and delay the rest to match it,
-# which put the top's flops 900 ps behind the port. The slices get a trunk of their own instead, and the top's
-# tree is delayed at its root until its flops are clocked with the slices' own flops.
+# which put the top's flops 900 ps behind the port. Left to itself with the slices on a trunk of their own, it
+# spread the band's flops over 315 ps at SS (build of commit 00c48a5). The spine below feeds both instead.
 set clock_port [$block findBTerm core_clk]
 set port_net [$clock_port getNet]
 set slice_pins {}
@@ -46,19 +46,146 @@ foreach inst [$block getInsts] {
   }
 }
 
-# build the top's trees
-# core_clk reaches the top's flops and clock gates, reg_clk the register port at the east end. Dummy loads are
-# left out, because with two corners loaded the tree builder finds no master for its dummy cell (CTS-0118).
-clock_tree_synthesis -root_buf $clock_buffer -buf_list [list $clock_buffer] -sink_clustering_enable \
-  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
-  -repair_clock_nets -dont_use_dummy_load
-set port_net [$clock_port getNet]
-set tree_loads [$port_net getITerms]
-if {[llength $tree_loads] != 1} {
-  utl::error FLW 151 "core_clk drives [llength $tree_loads] pins after the tree is built, not its root buffer alone"
+# take the band's clock sinks off core_clk
+# Each flop and clock gate on the port's net goes to the tap under the nearest slice column, so that a column's
+# band logic and its slice are clocked from one point of the spine. The band's ends go to the outer columns.
+set slice_columns {}
+foreach entry [lsort -dictionary -index 0 $slice_pins] {
+  set box [[$block findInst [lindex $entry 0]] getBBox]
+  lappend slice_columns [expr {([$box xMin] + [$box xMax]) / 2}]
 }
-set tree_root [[lindex $tree_loads 0] getInst]
-puts "Clock balance: the top's tree starts at [$tree_root getName] ([[$tree_root getMaster] getName])"
+proc column_of {x} {
+  global slice_columns
+  set best 0
+  for {set k 1} {$k < [llength $slice_columns]} {incr k} {
+    if {abs($x - [lindex $slice_columns $k]) < abs($x - [lindex $slice_columns $best])} {
+      set best $k
+    }
+  }
+  return $best
+}
+set column_flops [lrepeat [llength $slice_columns] {}]
+set column_gates [lrepeat [llength $slice_columns] {}]
+foreach iterm [$port_net getITerms] {
+  set inst [$iterm getInst]
+  set box [$inst getBBox]
+  set k [column_of [expr {([$box xMin] + [$box xMax]) / 2}]]
+  $iterm disconnect
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lset column_gates $k [linsert [lindex $column_gates $k] end $iterm]
+  } else {
+    lset column_flops $k [linsert [lindex $column_flops $k] end $iterm]
+  }
+}
+
+# Return a new clock buffer at a location, driven by a net, and its output net.
+proc clock_buffer_at {name input_net x y} {
+  global block clock_master
+  set buffer [odb::dbInst_create $block $clock_master $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation [expr {int($x) - [$clock_master getWidth] / 2}] $y
+  $buffer setPlacementStatus PLACED
+  return [list $buffer $output]
+}
+
+# Carry a clock net along the band's top rows from one x to another, with a repeater at least every
+# clock_repeater_spacing microns, and return the net at the far end.
+proc clock_wire {net from to} {
+  global clock_repeater_spacing trunk_y trunk_buffers
+  set spacing [ord::microns_to_dbu $clock_repeater_spacing]
+  set count [expr {int(ceil(abs($to - $from) / double($spacing))) - 1}]
+  for {set i 1} {$i <= $count} {incr i} {
+    set x [expr {$from + ($to - $from) * $i / ($count + 1)}]
+    lassign [clock_buffer_at slice_clock_repeater_[llength $trunk_buffers] $net $x $trunk_y] buffer net
+    lappend trunk_buffers $buffer
+  }
+  return $net
+}
+
+# Drive a group of slice clock pins from a buffer under the middle of their span, halving the group down to one
+# buffer under each slice's pin. The row of slices is symmetric, so every branch is alike. Beside each slice's
+# buffer, a tap on the same net drives that column's band logic: a root for its ungated flops and one for its
+# clock gates, each with a tree of its own.
+proc slice_branch {input_net from pins} {
+  global trunk_y slice_buffers band_taps column_flops column_gates clock_master
+  set xs {}
+  foreach iterm $pins {
+    lappend xs [lindex [$iterm getAvgXY] 1]
+  }
+  set middle [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set input_net [clock_wire $input_net $from $middle]
+  lassign [clock_buffer_at slice_clock_buffer_[llength $slice_buffers] $input_net $middle $trunk_y] buffer net
+  lappend slice_buffers $buffer
+  if {[llength $pins] > 1} {
+    set half [expr {[llength $pins] / 2}]
+    slice_branch $net $middle [lrange $pins 0 [expr {$half - 1}]]
+    slice_branch $net $middle [lrange $pins $half end]
+    return
+  }
+  [lindex $pins 0] connect $net
+
+  # the column's tap
+  set k [column_of $middle]
+  set width [$clock_master getWidth]
+  lassign [clock_buffer_at band_clock_tap_$k $input_net [expr {$middle + 2 * $width}] $trunk_y] tap tap_net
+  set roots {}
+  foreach kind {flops gates} sinks [list [lindex $column_flops $k] [lindex $column_gates $k]] offset {4 6} {
+    if {![llength $sinks]} {
+      continue
+    }
+    lassign [clock_buffer_at band_${kind}_root_$k $tap_net [expr {$middle + $offset * $width}] $trunk_y] root net
+    foreach iterm $sinks {
+      $iterm connect $net
+    }
+    dict set roots $kind $root
+  }
+  dict set band_taps $k [dict create tap $tap slice $buffer {*}$roots]
+}
+
+# build the spine from the port
+# It runs along the band's top rows, just below the slices' clock pins.
+set slice_buffers {}
+set trunk_buffers {}
+set band_taps {}
+set trunk_y [expr {[[[$block findInst u_slice0] getBBox] yMin] - 8 * [ord::microns_to_dbu 0.27]}]
+set ordered {}
+foreach entry [lsort -dictionary -index 0 $slice_pins] {
+  lappend ordered [lindex $entry 1]
+}
+lassign [$clock_port getFirstPinLocation] found port_x port_y
+slice_branch $port_net $port_x $ordered
+puts "Clock spine: [llength $slice_buffers] branch buffers, [llength $trunk_buffers] repeaters and\
+  [dict size $band_taps] taps"
+
+# build the trees under the taps, the clock gates and reg_clk
+# Only the listed nets get a tree, so that the spine stays as built. Dummy loads are left out, because with two
+# corners loaded the tree builder finds no master for its dummy cell (CTS-0118).
+set tree_nets [list [[$block findBTerm reg_clk] getNet]]
+dict for {k tap} $band_taps {
+  foreach kind {flops gates} {
+    if {[dict exists $tap $kind]} {
+      lappend tree_nets [[[dict get $tap $kind] findITerm Y] getNet]
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend tree_nets [[$inst findITerm GCLK] getNet]
+  }
+}
+set tree_names [lmap net $tree_nets {$net getName}]
+puts "Clock trees: [llength $tree_names] nets"
+foreach name $tree_names {
+  if {[$block findNet $name] eq "NULL"} {
+    error "clock net $name not found by name"
+  }
+}
+clock_tree_synthesis -clk_nets [join $tree_names " "] -root_buf $clock_buffer -buf_list [list $clock_buffer] \
+  -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets -dont_use_dummy_load
 
 # split the wide leaves
 # The band's ungated registers are few and far apart, and the tree builder clustered them 24 to a leaf whatever the
@@ -125,69 +252,6 @@ proc split_wide_leaves {master span_um} {
 }
 split_wide_leaves $clock_buffer $clock_leaf_span
 
-# Carry a clock net along the band's top rows from one x to another, with a repeater at least every
-# clock_repeater_spacing microns, and return the net at the far end.
-proc clock_wire {net from to} {
-  global block clock_master clock_repeater_spacing trunk_y trunk_buffers
-  set spacing [ord::microns_to_dbu $clock_repeater_spacing]
-  set count [expr {int(ceil(abs($to - $from) / double($spacing))) - 1}]
-  for {set i 1} {$i <= $count} {incr i} {
-    set x [expr {$from + ($to - $from) * $i / ($count + 1)}]
-    set index [llength $trunk_buffers]
-    set buffer [odb::dbInst_create $block $clock_master slice_clock_repeater_$index]
-    set output [odb::dbNet_create $block slice_clock_wire_$index]
-    $output setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $output
-    $buffer setLocation [expr {int($x) - [$clock_master getWidth] / 2}] $trunk_y
-    $buffer setPlacementStatus PLACED
-    lappend trunk_buffers $buffer
-    set net $output
-  }
-  return $net
-}
-
-# Drive a group of slice clock pins from a buffer under the middle of their span, halving the group down to one
-# buffer under each slice's pin. The row of slices is symmetric, so every branch is alike.
-proc slice_branch {input_net from pins} {
-  global block clock_master trunk_y slice_buffers
-  set xs {}
-  foreach iterm $pins {
-    lappend xs [lindex [$iterm getAvgXY] 1]
-  }
-  set middle [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
-  set input_net [clock_wire $input_net $from $middle]
-  set index [llength $slice_buffers]
-  set buffer [odb::dbInst_create $block $clock_master slice_clock_buffer_$index]
-  set net [odb::dbNet_create $block slice_clock_$index]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $input_net
-  [$buffer findITerm Y] connect $net
-  $buffer setLocation [expr {int($middle) - [$clock_master getWidth] / 2}] $trunk_y
-  $buffer setPlacementStatus PLACED
-  lappend slice_buffers $buffer
-  if {[llength $pins] == 1} {
-    [lindex $pins 0] connect $net
-  } else {
-    set half [expr {[llength $pins] / 2}]
-    slice_branch $net $middle [lrange $pins 0 [expr {$half - 1}]]
-    slice_branch $net $middle [lrange $pins $half end]
-  }
-}
-
-# build the slices' trunk from the port
-# It runs along the band's top rows, just below the slices' clock pins.
-set slice_buffers {}
-set trunk_buffers {}
-set trunk_y [expr {[[[$block findInst u_slice0] getBBox] yMin] - 8 * [ord::microns_to_dbu 0.27]}]
-set ordered {}
-foreach entry [lsort -dictionary -index 0 $slice_pins] {
-  lappend ordered [lindex $entry 1]
-}
-lassign [$clock_port getFirstPinLocation] found port_x port_y
-slice_branch $port_net $port_x $ordered
-puts "Slice clock trunk: [llength $slice_buffers] branch buffers and [llength $trunk_buffers] repeaters"
-
 # Return the mean rise arrival in ps at a list of clock pins for a corner, late and early alike.
 proc mean_arrival {pins corner} {
   set sum 0.0
@@ -212,67 +276,103 @@ proc mean_arrival {pins corner} {
   return [expr {$sum / $count}]
 }
 
-# Return the offset in ps of the slices' flops from the top's flops at the slow corner: each slice's flops are
-# clocked at its pin's arrival plus its own insertion delay.
-proc slice_offset {} {
-  global top_flops
-  unset_clock_latency [get_pins u_slice*/core_clk]
-  set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
-  worst_slack -max
-  set offset [expr {[mean_arrival [get_pins u_slice*/core_clk] ss] + [slice_insertion ss] \
-    - [mean_arrival $top_flops ss]}]
-  return $offset
-}
-set top_flops {}
-foreach pin [get_pins -hierarchical */CLK] {
-  if {[regexp {^(SDF|DFF)} [get_name [[$pin instance] cell]]]} {
-    lappend top_flops $pin
+# Put a chain of delay buffers ahead of a clock buffer's input.
+proc delay_ahead {inst count} {
+  global block clock_master delay_buffers
+  set input [$inst findITerm A]
+  for {set i 0} {$i < $count} {incr i} {
+    set net [$input getNet]
+    set index [llength $delay_buffers]
+    set buffer [odb::dbInst_create $block $clock_master clock_delay_buffer_$index]
+    set output [odb::dbNet_create $block clock_delay_$index]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $input disconnect
+    $input connect $output
+    lassign [$inst getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend delay_buffers $buffer
   }
 }
 
-# balance the trunks
-# Clock buffers are added one at a time ahead of the root of whichever tree is early, until the offset passes its
-# target, and the last one goes again if the offset was nearer the target without it. The delay of a buffer there
-# depends on the load that it takes over from the port, so it is measured each time rather than assumed. The target
-# is clock_balance_target, the offset that the placement estimate should show for the routed trunks to be even.
-set offset [slice_offset]
-puts [format "Clock balance: slice flops %+.1f ps from the top's flops at SS before delay, target %+.1f ps" $offset \
-  $clock_balance_target]
-set early [expr {$offset > $clock_balance_target ? $tree_root : [lindex $slice_buffers 0]}]
-set chain {}
-while {abs($offset - $clock_balance_target) > $clock_balance_tolerance && [llength $chain] < $clock_balance_buffers} {
-  set input [$early findITerm A]
-  set net [$input getNet]
-  set buffer [odb::dbInst_create $block $clock_master clock_delay_buffer_[llength $chain]]
-  set output [odb::dbNet_create $block clock_delay_[llength $chain]]
-  $output setSigType CLOCK
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $output
-  $input disconnect
-  $input connect $output
-  lassign [$early getLocation] x y
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  lappend chain $buffer
-  set previous [expr {$offset - $clock_balance_target}]
-  set offset [slice_offset]
-  set error [expr {$offset - $clock_balance_target}]
-  puts [format "Clock balance: %d delay buffers, slice flops %+.1f ps from the top's flops" [llength $chain] $offset]
-  if {$error * $previous < 0} {
-    if {abs($previous) < abs($error)} {
-      $input disconnect
-      $input connect $net
-      odb::dbInst_destroy $buffer
-      odb::dbNet_destroy $output
-      set chain [lrange $chain 0 end-1]
-      set offset [slice_offset]
+# Return the flops' clock pins under a clock buffer, through the tree and the clock gates.
+proc flops_under {inst} {
+  return [clock_flops_below [get_nets -of_objects [get_pins [$inst getName]/Y]]]
+}
+
+# Return each tap's arrivals at SS: its ungated flops, its gated flops, all its flops and its slice's flops.
+proc tap_arrivals {} {
+  global band_taps
+  estimate_parasitics -placement
+  worst_slack -max
+  set arrivals {}
+  dict for {k tap} $band_taps {
+    set all {}
+    foreach kind {flops gates} {
+      if {[dict exists $tap $kind]} {
+        set pins [flops_under [dict get $tap $kind]]
+        dict set arrivals $k $kind [mean_arrival $pins ss]
+        lappend all {*}$pins
+      }
     }
-    break
+    dict set arrivals $k band [mean_arrival $all ss]
+    dict set arrivals $k slice [expr {[mean_arrival [get_pins u_slice$k/core_clk] ss] + [slice_insertion ss]}]
+  }
+  return $arrivals
+}
+
+# Return the number of delay buffers that make up a lag in ps, none within the tolerance.
+proc buffers_for {lag} {
+  global clock_balance_tolerance clock_delay_step
+  if {abs($lag) <= $clock_balance_tolerance} {
+    return 0
+  }
+  return [expr {max(1, int(round(abs($lag) / $clock_delay_step)))}]
+}
+
+# balance each tap
+# First the clock gates' subtrees against the ungated flops of the column, then the column's band flops against its
+# slice's flops, each by delay buffers ahead of whichever is early. A slice's flops are clocked at its pin's arrival
+# plus its own insertion delay. The spine is common to both sides, so clock_balance_target can stay near zero.
+unset_clock_latency [get_pins u_slice*/core_clk]
+set_propagated_clock [all_clocks]
+set delay_buffers {}
+set clock_delay_step 23.0
+foreach step {gates slice} {
+  for {set round 0} {$round < 3} {incr round} {
+    set arrivals [tap_arrivals]
+    set inserted 0
+    dict for {k tap} $band_taps {
+      set found [dict get $arrivals $k]
+      if {$step eq "gates"} {
+        if {![dict exists $tap gates] || ![dict exists $tap flops]} {
+          continue
+        }
+        set lag [expr {[dict get $found gates] - [dict get $found flops]}]
+        set early [expr {$lag > 0 ? [dict get $tap flops] : [dict get $tap gates]}]
+      } else {
+        set lag [expr {[dict get $found slice] + $clock_balance_target - [dict get $found band]}]
+        set early [expr {$lag > 0 ? [dict get $tap tap] : [dict get $tap slice]}]
+      }
+      set count [buffers_for $lag]
+      puts [format "Clock balance, %s round %d, tap %d: lag %+.1f ps, %d delay buffers ahead of %s" $step $round $k \
+        $lag $count [$early getName]]
+      delay_ahead $early $count
+      incr inserted $count
+    }
+    if {!$inserted} {
+      break
+    }
   }
 }
-puts [format "Clock balance: slice flops %+.1f ps from the top's flops at SS after %d delay buffers" $offset \
-  [llength $chain]]
+set arrivals [tap_arrivals]
+dict for {k found} $arrivals {
+  puts [format "Clock balance: tap %d band flops %.1f ps, slice flops %.1f ps at SS" $k [dict get $found band] \
+    [dict get $found slice]]
+}
+puts "Clock balance: [llength $delay_buffers] delay buffers"
 
 # read the constraints again with the tree built
 # Port budgets then count from the registers' mean arrival at each corner.

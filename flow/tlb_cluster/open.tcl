@@ -58,6 +58,21 @@ if {![info exists ::clock_tree_built]} {
   set_clock_latency [expr {-[slice_insertion [lindex $corners 0]]}] [get_pins u_slice*/core_clk]
 }
 
+# Return the flops' clock pins below a clock net, through clock buffers and clock gates.
+proc clock_flops_below {net} {
+  set found {}
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    set inst [$pin instance]
+    set cell [get_name [$inst cell]]
+    if {[string match ICG* $cell] || [string match BUF* $cell]} {
+      lappend found {*}[clock_flops_below [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == output"]]]
+    } elseif {[regexp {^(SDF|DFF)} $cell]} {
+      lappend found $pin
+    }
+  }
+  return $found
+}
+
 # keep the weakest buffers off the band's long nets
 # Design repair buffers a long net with the smallest buffer that meets the transition target, and timing repair
 # sized few of them up: in the build of commit 353ed09 the crossbar requests crossed the band on chains of BUFx2
@@ -79,12 +94,11 @@ proc read_stage_parasitics {stage} {
 }
 
 # parasitics estimate
-# Clock nets are estimated on M5, whose resistance is far below the platform's average clock wire. Signal nets
-# are estimated on M2. The global route put the band's long nets on M2 to M6 with their vias, and their repeated
-# paths were then 1.4 times as slow per micron as the platform's average wire had estimated.
+# The platform's values for M1, M8 and M9, and for M2 to M7, the vias and the placement estimate the values fitted
+# to the extraction of a routed build of this top. With the platform's values, routed loads were 1.23 times the
+# placement estimate over nets longer than 30 um (build of commit 00c48a5).
 source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
-set_wire_rc -signal -layer M2
+source $root/flow/tlb_cluster/wire_rc.tcl
 
 # cells kept out of repair
 # The platform's list, plus DFFHQx4, which has no scan twin.
