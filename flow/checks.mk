@@ -45,3 +45,12 @@ targets:
 	( $(CHECKS_IR) ) || failed="$$failed ir"; \
 	if [ -n "$$failed" ]; then echo "targets: FAIL in$$failed"; exit 1; fi; \
 	echo "targets: PASS"
+
+# B0 margin of both routed levels
+# Counts the data and clock pins over the B0 stepping's transition limits at SS and the hold endpoints with less than
+# its 5 ps of extra uncertainty, against the 3% of each level's instances that its ECO may change.
+.PHONY: b0-margin
+b0-margin:
+	$(call checks_run,B0_LEVEL=tlb_slice $(checks_openroad) scripts/b0_margin.tcl,b0_margin_tlb_slice); slice=$$?; \
+	$(call checks_run,B0_LEVEL=tlb_cluster SLICE_VIEWS=$(SLICE_VIEWS) $(checks_openroad) scripts/b0_margin.tcl,b0_margin_tlb_cluster); \
+	top=$$?; test $$slice -eq 0 && test $$top -eq 0

@@ -169,40 +169,8 @@ foreach clock [all_clocks] {
 
 # count the nets without parasitics
 step "checking annotation"
-set annotation [quietly "report_parasitic_annotation" {report_parasitic_annotation -report_unannotated}]
-if {![regexp {Found (\d+) unannotated drivers} $annotation] ||
-    ![regexp {Found (\d+) partially unannotated drivers} $annotation]} {
-  give_up "cannot read the annotation report"
-}
-
-# Count the wire edges that leave a driver in the timing graph, which is flat.
-proc wire_loads {pin} {
-  set count 0
-  foreach vertex [lindex [$pin vertices] 0] {
-    set edges [$vertex out_edge_iterator]
-    while {[$edges has_next]} {
-      if {[[$edges next] role] eq "wire"} {
-        incr count
-      }
-    }
-    $edges finish
-  }
-  return $count
-}
-
-# Count only drivers with a load. Unused SRAM outputs drive nets without wires.
-set unannotated {}
-set unloaded 0
-foreach line [split $annotation \n] {
-  if {![regexp {^ (\S+)$} $line -> name]} {
-    continue
-  }
-  if {[wire_loads [get_pins $name]]} {
-    lappend unannotated $name
-  } else {
-    incr unloaded
-  }
-}
+source [file join [file dirname [file normalize [info script]]] annotation.tcl]
+lassign [unannotated_drivers] unannotated unloaded partial
 puts "$label: [llength $unannotated] loaded drivers lack parasitics, $unloaded drivers without a load"
 if {$parasitics && [llength $unannotated] > $unannotated_max} {
   puts "  [join [lrange $unannotated 0 9] "\n  "]"
