@@ -160,7 +160,8 @@ $(CLUSTER_BUILD)/6_final.gds: $(CLUSTER_BUILD)/6_final.def $(CLUSTER_BUILD)/klay
 # layout picture of the routed top
 doc/images/cluster_routed.png: $(CLUSTER_BUILD)/6_final.def scripts/layout_picture.py
 	mkdir -p $(@D)
-	python3 scripts/layout_picture.py --def $(CLUSTER_BUILD)/6_final.def --lef $(SLICE_VIEWS)/tlb_slice.lef --out $@ --width 900
+	python3 scripts/layout_picture.py --def $(CLUSTER_BUILD)/6_final.def --lef $(SLICE_VIEWS)/tlb_slice.lef --out $@ --width 1400 \
+	  --north "north edge: SM ports over each slice" --south "south edge: PA ports; walker, fault and register ports on the east edge"
 
 # scan chains of the placed or routed top
 CLUSTER_SCAN_ODB ?= $(CLUSTER_BUILD)/3_place.odb

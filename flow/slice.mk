@@ -166,6 +166,14 @@ $(SLICE_VIEWS)/.routed: $(SLICE_BUILD)/6_final.odb $(SLICE_BUILD)/stamps/views.s
 	$(call slice_views,6_final)
 	touch $@
 
+# layout picture of the routed slice
+doc/images/slice_routed.png: $(SLICE_BUILD)/6_final.def scripts/layout_picture.py
+	python3 scripts/layout_picture.py --def $(SLICE_BUILD)/6_final.def --out $@ --width 1100 \
+	  --north "north edge: SM request in, wake out" --south "south edge: PA out, crossbar, bank response, fill broadcast"
+
+.PHONY: slice-picture
+slice-picture: doc/images/slice_routed.png
+
 .PHONY: slice-cts slice-grt slice-route slice-swap slice-eco slice-final slice-gds slice-abstract slice-abstract-placed slice-clock-report
 slice-cts: $(SLICE_BUILD)/4_cts.odb
 slice-grt: $(SLICE_BUILD)/5_1_grt.odb
