@@ -21,8 +21,8 @@ set clock_leaf_span 50
 set clock_repeater_spacing 50
 
 # timing repair at both corners
-# The hold margin covers the 4 to 6 ps that hold loses in flat timing across the slices, and the 5 ps that
-# the B0 stepping adds to the hold uncertainty.
+# The hold margin covers the 5 ps that the B0 stepping adds to the hold uncertainty, and what the routed clock
+# nets move. The slice's views carry the derates, so flat timing no longer reads hold across the boundary worse.
 set setup_margin 10
 set hold_margin 12
 

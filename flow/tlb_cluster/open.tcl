@@ -36,26 +36,32 @@ set constraints $root/constraints/tlb_cluster.func.sdc
 read_constraints $constraints
 set block [ord::get_db_block]
 
-# Return the slice's own insertion delay at its clock pin for a corner, the rise of the view's
-# max_clock_tree_path, which the tree builder balances against.
-proc slice_insertion {corner} {
+# Return the slice's own insertion delay at its clock pin for a corner, the rise of the view's max_clock_tree_path
+# or, with min, of its min_clock_tree_path. The tree builder balances against the first.
+proc slice_insertion {corner {type max}} {
   set file [open $::env(SLICE_VIEWS)/tlb_slice_$corner.lib]
   set text [read $file]
   close $file
   set start [string first {pin("core_clk")} $text]
   set block [string range $text $start [string first {pin(} $text [expr {$start + 5}]]]
-  if {$start < 0 || ![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)} $block -> rise]} {
-    error "no max_clock_tree_path on core_clk in tlb_slice_$corner.lib"
+  set pattern [string map [list TYPE $type] {TYPE_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)}]
+  if {$start < 0 || ![regexp $pattern $block -> rise]} {
+    error "no ${type}_clock_tree_path on core_clk in tlb_slice_$corner.lib"
   }
   return $rise
 }
 
 # slice clock pins before the tree
-# With ideal clocks, each slice's clock pin is given the negative of the slice's own insertion delay, so that the
-# slices' flops are clocked with the top's, as the tree will clock them. Without it, timing before the tree would
-# hold every path from a slice late and every path into a slice early by that delay.
+# With ideal clocks the timer takes each slice's own tree out of the view's arcs, the latest insertion
+# (max_clock_tree_path) from its clock-to-output arcs and the earliest (min_clock_tree_path) from its checks. Checks
+# at flops clocked late inside the slice would then read up to the difference too well, so the slices' clock pins
+# get that difference as early latency, which setup checks capture with. Until the build of commit 9176154 the pins
+# also got the whole insertion as latency, which read the requests 332 ps too well and the grants 207 ps too badly
+# before the tree.
 if {![info exists ::clock_tree_built]} {
-  set_clock_latency [expr {-[slice_insertion [lindex $corners 0]]}] [get_pins u_slice*/core_clk]
+  set corner [lindex $corners 0]
+  set_clock_latency -max 0 [get_pins u_slice*/core_clk]
+  set_clock_latency -min [expr {[slice_insertion $corner min] - [slice_insertion $corner]}] [get_pins u_slice*/core_clk]
 }
 
 # Return the flops' clock pins below a clock net, through clock buffers and clock gates.
@@ -105,8 +111,11 @@ source $root/flow/tlb_cluster/wire_rc.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # repair targets
-# Repair aims at the B0 stepping's 90 ps on data and 70 ps on clocks while the SDC keeps the specification's
-# 120 ps, because the long band wires would otherwise leave too many repeaters for the B0 change limit.
+# Repair aims at the B0 stepping's 90 ps on data while the SDC keeps the specification's 120 ps. Aimed at 90 ps
+# on the platform's estimate, the routed top of commit 00c48a5 had 2,586 data pins over 90 ps at SS, more than the
+# 3% of its instances that the B0 ECO may change. The fitted estimate now matches the routed loads on average, and
+# the stage after routing repairs to the same 90 ps on the extracted wires. This timer does not apply the -clock_path
+# limit, so the tree stage keeps the clocks' transitions itself.
 proc set_repair_targets {} {
   set_max_transition 90 [current_design]
   set_max_transition 70 -clock_path [all_clocks]
