@@ -159,7 +159,7 @@ $(SLICE_BUILD)/6_final.gds: $(SLICE_BUILD)/6_final.def $(SLICE_BUILD)/klayout.ly
 # top can run without routing. SOURCE in the folder names the database that the views came from.
 slice_views = for corner in ss tt ff; do \
 	  export SLICE_VIEW_STAGE=$(1) SLICE_VIEW_CORNER=$$corner SLICE_VIEW_DIR=$(SLICE_VIEWS); \
-	  $(call slice_run,flow/tlb_slice/views.tcl,views_$(1)_$$corner) || exit 1; \
+	  $(call slice_run,flow/tlb_slice/views.tcl,views_$(1)_$$SLICE_VIEW_CORNER) || exit 1; \
 	done; echo $(1) > $(SLICE_VIEWS)/SOURCE
 
 $(SLICE_VIEWS)/.routed: $(SLICE_BUILD)/6_final.odb $(SLICE_BUILD)/stamps/views.sha

@@ -276,10 +276,10 @@ proc mean_arrival {pins corner} {
   return [expr {$sum / $count}]
 }
 
-# Put a chain of delay buffers ahead of a clock buffer's input.
-proc delay_ahead {inst count} {
+# Put a chain of delay buffers ahead of a clock buffer's input, or another clock pin.
+proc delay_ahead {inst count {pin A}} {
   global block clock_master delay_buffers
-  set input [$inst findITerm A]
+  set input [$inst findITerm $pin]
   for {set i 0} {$i < $count} {incr i} {
     set net [$input getNet]
     set index [llength $delay_buffers]
@@ -398,6 +398,41 @@ repair_design
 set_case_analysis 0 [get_ports test_mode]
 tighten_band_paths
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
+
+# delay the clock gates whose enable is late
+# A clock gate is clocked ahead of its flops by its own delay and its subtree's, so its enable has that much less of
+# the cycle than a flop's data. In the trial of this tree, the broadcast's gate, whose enable comes from the walk
+# queue at the east end, missed by 38.5 ps after setup repair while its 94 flops' paths kept +212 ps. A gate whose
+# enable has less than the band's extra margin after setup repair takes delay buffers ahead of its clock pin, as
+# many as its flops' own paths can give up, so that its flops launch and capture that much later. Such an enable
+# crosses the band as the crossbar does, and loses as much to the routed wires.
+set gate_delays 0
+set gate_margin $band_setup_extra
+# A path found is freed by the next search, so each slack is read at once.
+foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {
+  set enable [lindex [find_timing_paths -to [get_pins -of_objects $cell -filter "lib_pin_name == ENA"] \
+    -path_delay max] 0]
+  if {$enable eq ""} {
+    continue
+  }
+  set enable_slack [get_property $enable slack]
+  if {$enable_slack >= $gate_margin} {
+    continue
+  }
+  set flops [clock_flops_below [get_nets -of_objects [get_pins -of_objects $cell -filter "lib_pin_name == GCLK"]]]
+  set launch [lindex [find_timing_paths -from $flops -path_delay max] 0]
+  set room [expr {$launch eq "" ? 0 : [get_property $launch slack] - $setup_margin}]
+  set count [expr {min(int(ceil(($gate_margin - $enable_slack) / $clock_delay_step)), int(floor($room / $clock_delay_step)))}]
+  puts [format "Clock gate %s: enable %.1f ps, its flops' paths %.1f ps, %d delay buffers" [get_full_name $cell] \
+    $enable_slack [expr {$room + $setup_margin}] [expr {max($count, 0)}]]
+  if {$count > 0} {
+    delay_ahead [sta::sta_to_db_inst $cell] $count CLK
+    incr gate_delays $count
+  }
+}
+puts "Clock gates: $gate_delays delay buffers ahead of late gates"
+estimate_parasitics -placement
+
 let_weak_buffers_in
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -allow_setup_violations
 keep_weak_buffers_out

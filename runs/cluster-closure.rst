@@ -1,0 +1,150 @@
+Closing the top: clock spine, fitted wires, views and the crossbar
+==================================================================
+
+The routed top of commit 00c48a5 missed setup at SS by 69.7 ps on the crossbar, hold by up to 0.158 ps on one scan
+path, 217 data pins over 120 ps, and flat timing by 89.4 ps into the slices. This record follows the changes made
+against each cause, in the order they were found, and the build that took them all.
+
+Clock spine
+-----------
+
+The tree builder had clocked the band's flops from 639 to 955 ps at SS (315 ps) along the 975 um band. The grant
+of bank 0's arbiter left its flop at 906 ps, while the arbiters' request registers were clocked near 740 ps, and the
+hold repair added 9,510 buffers. ``flow/tlb_cluster/cts.tcl`` now builds the distribution from the floorplan:
+
+- A spine from the clock pin along the band's top rows, halving the row of slices down to one buffer under each
+  slice's clock pin, with a repeater every 50 um (the slices' trunk of the earlier builds).
+- A tap beside each slice's buffer, on the same net, for the band logic of that slice's column: every flop and clock
+  gate of the band goes to the column whose slice centre is nearest. Under the tap, one root drives the column's
+  ungated flops and one its clock gates, and the tree builder builds only those roots, every clock gate's output
+  and ``reg_clk`` (``clock_tree_synthesis -clk_nets``), so that the spine stays as built.
+- Balance, on the placement estimate at SS: in each column the clock gates' flops against the ungated flops, then
+  the column's band flops against its slice's flops (the slice's pin arrival plus its own insertion delay), each
+  by BUFx12 delay buffers ahead of whichever side is early, within 12 ps (half a buffer). The slices and the band
+  share the spine, so its routed wires move both alike and the target is an offset of zero.
+
+``flow/tlb_cluster/clock_report.tcl`` reports each tap's flops: their late arrivals at SS and FF, the spread, and the
+arrival at the slice's flops. A first trial on the placed database of commit 00c48a5 (``build/trial-clk``) placed
+84 delay buffers: the small columns needed 10 each and the centre and east columns 5 to 6. The trial on the fitted
+estimate and the new views (``build/trial-new``, below) gave after the tree:
+
+==== ======= ========== ========== ========== ========== ============
+Tap  Flops   Min ps     Mean ps    Max ps     Skew ps    Slice ps
+==== ======= ========== ========== ========== ========== ============
+0    79      858.8      869.0      875.3      16.5       848.2
+1    79      873.4      878.4      883.0      9.6        848.9
+2    79      858.9      869.5      876.5      17.6       848.4
+3    896     856.5      864.6      873.1      16.5       849.0
+4    973     868.9      879.2      886.4      17.5       848.2
+5    79      860.0      869.0      873.8      13.8       848.9
+6    81      861.1      868.0      873.4      12.3       848.2
+7    1907    849.3      868.3      897.8      48.5       848.7
+==== ======= ========== ========== ========== ========== ============
+
+Late arrivals at SS on the placement estimate. The band's flops spread over 48.5 ps, all of it in tap 7, the east
+end with 40 clock gates. The balance matches the mean of early and late arrivals, so the slices' late arrival reads
+about 20 ps before the band's. Hold repair still added 2,621 buffers after the tree and 6,572 before the global
+route, 9,193 in all against 9,510: most of them sit on scan paths, repaired to a 30 ps margin with ``scan_en``
+free, and on the inputs of the slices, whose hold checks grew by the derates (``flat-timing.rst``).
+
+Wire estimate fitted to extraction
+----------------------------------
+
+``scripts/fit_wire_rc.tcl`` measured every routed net of ``5_2_route.odb`` of the build of 00c48a5 (59,191 signal
+and 708 clock nets) and fitted per-layer values to ``5_2_route.spef``. Extracted resistance is linear in length and
+vias, and the fit reproduces it within 0.1%. Capacitance scatters more: on signal nets over 30 um the fit is off by
+-12% to +22% (10th to 90th percentile). The generated flow/tlb_cluster/wire_rc.tcl holds the signal fit:
+
+============ ======================== ========================= ==================================
+Layer        Platform R, C            Fitted R, C               Routed signal length
+============ ======================== ========================= ==================================
+M2           0.0462, 0.185            0.0297, 0.155             203,523 um
+M3           0.0363, 0.154            0.0313, 0.138             135,445 um
+M4           0.0203, 0.189            0.0180, 0.214             377,568 um
+M5           0.0193, 0.172            0.0190, 0.136             75,451 um
+M6           0.0119, 0.176            0.0119, 0.248             206,490 um
+M7           0.0125, 0.147            0.0125, 0.139             4,970 um
+Placement    0.0462, 0.185 (M2)       0.0273, 0.226 signal      14,280 nets over 30 um Steiner
+Placement    0.0193, 0.172 (M5)       0.0244, 0.204 clock       195 nets over 30 um Steiner
+============ ======================== ========================= ==================================
+
+R is in kohm/um and C in fF/um, the Liberty's units (the SPEF's V1 resistors read 17.2 ohm, the platform's
+1.72E-02). The fitted vias are 17.4 to 17.8 ohm (V1 to V3), 12.2 ohm (V4, V5) and 8.6 ohm (V6). On the 14,475 nets
+over 30 um, extracted wire C over the placement estimate was 1.226 in total with the stock values (median 1.257)
+and 1.000 with the fit (median 1.025, 10th to 90th percentile 0.635 to 1.266).
+
+``scripts/compare_estimate.tcl`` timed the 50 worst crossbar endpoints at SS on extraction (-85.1 to -59.4 ps, 47
+of them in ``u_bank_arbiter7``) on ``5_1_grt.odb``, whose netlist equals ``5_2_route``'s (74,816 instances):
+
+=============================== ============== ============== ============== ==============
+Estimate minus extracted slack  Route, stock   Route, fit     Place, stock   Place, fit
+=============================== ============== ============== ============== ==============
+Mean over the 50 endpoints      +118.8 ps      +86.3 ps       +43.8 ps       +57.3 ps
+Largest                         +158.3 ps      +120.8 ps      -138.7 ps      +93.0 ps
+Design WNS (extracted -85.1)    -6.4 ps        -84.2 ps       -208.4 ps      -136.8 ps
+=============================== ============== ============== ============== ==============
+
+The fit closes a quarter of the global route's gap. On the worst endpoint (``bank_req_vpn[35]`` of arbiter 7) the
+fitted route estimate still has the data path 45.6 ps short, and it clocks the capture flop 74.9 ps late (2,068.9
+against 1,994.0 ps) because the top's tree nets read about twice their extracted load (``clkbuf_1_1_1_core_clk``
+12.5 against 6.2 fF). One value per layer can't serve both the signal fit and the clock nets, whose M6 and M7 fit
+to 0.226 and 0.090 fF/um. Why the tree's global routes carry that much more load was not checked. The runs were
+``openroad -no_init -threads 2 -exit scripts/fit_wire_rc.tcl`` and ``scripts/compare_estimate.tcl`` with
+``COMPARE_SESSION=extracted``, then ``estimated``. The fit stops on a missing SPEF and on the slice's SPEF (``59105
+routed nets are not in the SPEF``).
+
+``flow/tlb_cluster/open.tcl`` sources the generated values after the platform's, and ``make cluster-wire-rc``
+writes them again from the current routed build.
+
+Slices' latency before the tree
+-------------------------------
+
+Placement and its repair run with ideal clocks. The flow gave each slice's clock pin the negative of the slice's
+own insertion delay (332.5 ps at SS), so that the slice's flops would be clocked with the top's. The timer already
+does this with a timing model's clock tree paths: an ideal clock reaches a view's clock-to-output arcs less its
+``max_clock_tree_path`` and its checks less its ``min_clock_tree_path`` (206.9 ps), shown as ``macro clock tree
+delay``. The latency counted the insertion a second time. On the placed trial database (``report_checks`` through
+``u_slice1/miss_vpn[1]`` and to ``u_slice6/miss_grant``):
+
+================================== ================= =================
+Slices' clock pins                 Request           Grant
+================================== ================= =================
+-332.5 ps (builds until 9176154)   +201.7 ps         -200.7 ps
+-125.6 ps early, 0 late (now)      -130.8 ps         +6.2 ps
+================================== ================= =================
+
+Every earlier placement repair therefore worked on requests that read 332 ps too well and grants 207 ps too badly,
+which is the placement's -205.6 ps of the build of 00c48a5. The pins now get only the difference between the two
+tree paths as early latency, so that a check at a flop clocked late inside the slice doesn't read too well. After
+placement repair the crossbar read +36.4 ps on requests and +6.2 ps on grants with this fix (``build/trial-fix``),
+and +59.8 and +52.4 ps in the build below, whose global placement had it too.
+
+The crossbar at the global route
+--------------------------------
+
+With the spine and the fitted estimate, both trials were timed at the global route on the estimate of the route
+(``estimate_parasitics -global_routing``, SS, worst path through the slices' miss pins and to their grant and
+lookup pins):
+
+=========================================== ============== ============== ==============
+Trial                                        Requests       Grants         Worst at SS
+=========================================== ============== ============== ==============
+Settings of 00c48a5 (cluster-route.rst)      +17.9 ps       -45.8 ps       -45.8 ps
+``build/trial-new``, latency counted twice   +39.7 ps       +42.6 ps       -34.3 ps
+``build/trial-fix``, latency fixed           +24.6 ps       +42.0 ps       -27.8 ps
+=========================================== ============== ============== ==============
+
+Both directions are above 20 ps, so the crossbar keeps its single cycle each way and the RTL stays as frozen. A
+register stage on each slice's request and grant path, with the arbiter masking a granted slice for four edges, was
+written and passed the bench (all 11 tests, coverage and mutants), but it was not landed. With no placement region,
+the request stage would sit beside its slice, since only its input wire pulls it, and its long leg would still
+cross the band, so it would have bought about 40 ps on requests for 392 flops and a slower miss rate. The estimate
+of the route was 45.6 ps short of extraction on the worst data path of the last build (above), which the repair's
+60 ps of extra uncertainty on the crossbar's capture pins covers.
+
+The worst path of both trials is the broadcast's clock gate enable, from the walk queue's response registers at the
+east end to ``u_broadcast/u_broadcast_gate/u_icg/ENA`` at the centre (-38.5 ps after the tree's repair, -27.8 ps
+at the global route in ``build/trial-fix``). The gate's clock pin is clocked 200 ps ahead of its 94 flops, and
+those flops' own paths keep +212 ps. The tree stage now gives a gate whose enable still misses after setup repair
+delay buffers ahead of its clock pin, as many as its flops' paths can give up.
+
