@@ -95,6 +95,7 @@ $(eval $(call cluster_stamp,grt,$(CLUSTER_TCL_BACKEND) flow/tlb_cluster/route_gl
 $(eval $(call cluster_stamp,route,$(CLUSTER_TCL_BACKEND) flow/tlb_cluster/route_detail.tcl))
 $(eval $(call cluster_stamp,swap,$(CLUSTER_TCL_BACKEND) flow/tlb_cluster/extract.tcl flow/vt_swap.tcl \
   flow/tlb_cluster/swap_select.tcl flow/tlb_cluster/swap.tcl))
+$(eval $(call cluster_stamp,eco,$(CLUSTER_TCL_BACKEND) flow/tlb_cluster/eco.tcl))
 $(eval $(call cluster_stamp,final,$(CLUSTER_TCL_BACKEND) flow/tlb_cluster/final.tcl flow/tlb_cluster/extract.tcl \
   flow/tlb_cluster/final_report.tcl flow/tlb_cluster/clock_report.tcl))
 
@@ -127,8 +128,14 @@ cluster-wire-rc: $(CLUSTER_BUILD)/5_3_swap.odb
 	PROJECT_ROOT=$(CURDIR) RC_FIT_BUILD="$(CLUSTER_BUILD)/5_2_route.odb of commit $$(git rev-parse --short HEAD)" \
 	  openroad -no_init -threads 2 -exit scripts/fit_wire_rc.tcl
 
+# transitions and hold repaired on the extracted routed database
+# The changed nets are routed again on the detailed route's threads. In a trial on the build of commit 00c48a5 the
+# router went over every tile again, 37 minutes a pass on 4 threads, for 1,360 new cells.
+$(CLUSTER_BUILD)/5_4_eco.odb: $(CLUSTER_BUILD)/5_3_swap.odb $(CLUSTER_BUILD)/stamps/eco.sha
+	$(call cluster_run,flow/tlb_cluster/eco.tcl,5_4_eco,$(CLUSTER_ROUTE_THREADS))
+
 # fill, netlist, parasitics and reports
-$(CLUSTER_BUILD)/6_final.odb: $(CLUSTER_BUILD)/5_3_swap.odb $(CLUSTER_BUILD)/stamps/final.sha
+$(CLUSTER_BUILD)/6_final.odb: $(CLUSTER_BUILD)/5_4_eco.odb $(CLUSTER_BUILD)/stamps/final.sha
 	$(call cluster_run,flow/tlb_cluster/final.tcl,6_final)
 	export CLUSTER_EXTRACT_STAGE=6_final; $(call cluster_run,flow/tlb_cluster/extract.tcl,6_extract)
 	$(call cluster_run,flow/tlb_cluster/final_report.tcl,6_report)
@@ -180,11 +187,12 @@ cluster-signoff: $(CLUSTER_SIGNOFF_FILES)
 	signoff run $(CLUSTER_SIGNOFF_TOML) -j 8 --out build/signoff-top
 
 .PHONY: cluster-synth cluster-floorplan cluster-place cluster-sources cluster-check cluster-early cluster-ci
-.PHONY: cluster-cts cluster-grt cluster-route cluster-swap cluster-final cluster-gds cluster-picture
+.PHONY: cluster-cts cluster-grt cluster-route cluster-swap cluster-eco cluster-final cluster-gds cluster-picture
 cluster-cts: $(CLUSTER_BUILD)/4_cts.odb
 cluster-grt: $(CLUSTER_BUILD)/5_1_grt.odb
 cluster-route: $(CLUSTER_BUILD)/5_2_route.odb
 cluster-swap: $(CLUSTER_BUILD)/5_3_swap.odb
+cluster-eco: $(CLUSTER_BUILD)/5_4_eco.odb
 cluster-final: $(CLUSTER_BUILD)/6_final.odb
 cluster-gds: $(CLUSTER_BUILD)/6_final.gds
 cluster-picture: doc/images/cluster_routed.png
