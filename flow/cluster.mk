@@ -19,7 +19,9 @@ CLUSTER_SLICE_VIEWS := $(addprefix $(SLICE_VIEWS)/,tlb_slice.lef tlb_slice_ss.li
 # reset synchronizers keep their asynchronous flops, so DFFASRHQNx1 stays usable at the top.
 CLUSTER_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-CLUSTER_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(CLUSTER_CONFIG)) \
+# The platform's flow runs alone. Under a parallel make its synthesis recipe, which has two targets, ran twice at
+# once, and the two runs' memory reports in one file broke its JSON.
+CLUSTER_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(CLUSTER_CONFIG)) \
   WORK_HOME=$(abspath $(CLUSTER_BUILD)/orfs) NUM_CORES=$(CLUSTER_THREADS) DONT_USE_CELLS='$(CLUSTER_DONT_USE)' \
   SLICE_VIEWS=$(abspath $(SLICE_VIEWS)) VERILOG_FILES='$(abspath $(CLUSTER_SYNTH_FILES))'
 CLUSTER_ORFS_RESULTS := $(CLUSTER_BUILD)/orfs/results/asap7/tlb_cluster/base

@@ -15,7 +15,9 @@ SLICE_SDC_SHIFT := constraints/tlb_slice.shift.sdc
 # negative-edge Q flop have no scan twin, and no scan flop has an asynchronous reset.
 SLICE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7* DFFASRHQNx1_ASAP7*
 
-SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(SLICE_CONFIG)) \
+# The platform's flow runs alone. Under a parallel make its synthesis recipe, which has two targets, ran twice at
+# once, and the two runs' memory reports in one file broke its JSON.
+SLICE_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(SLICE_CONFIG)) \
   WORK_HOME=$(abspath $(SLICE_BUILD)/orfs) NUM_CORES=$(SLICE_THREADS) DONT_USE_CELLS='$(SLICE_DONT_USE)' \
   SLICE_RTL_FILES='$(SLICE_RTL_FILES)'
 SLICE_ORFS_RESULTS := $(SLICE_BUILD)/orfs/results/asap7/tlb_slice/base

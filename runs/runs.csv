@@ -16,4 +16,6 @@ slice rebuilt with the clock port buffer in its tree stage,tlb_slice,final (extr
 slice at the fixed outline with a threshold swap after routing,tlb_slice,final (extracted),d20a881,0.0107,0.0,0.0042,0,0,9962,slice-route.rst
 top on the slice at its fixed outline,tlb_cluster,final (extracted),353ed09,-0.1220,-7.6157,-0.0110,0,100,7260,cluster-route.rst
 slice with scan_en's shift budget in its global-route hold repair,tlb_slice,final (extracted),f651df9,0.0103,0.0,0.0038,0,0,9962,slice-route.rst
-top with split clock leaves, balance target, crossbar tightening and a threshold swap after routing,tlb_cluster,final (extracted),00c48a5,-0.0697,-1.8400,-0.0002,0,0,7014,cluster-route.rst
+"top with split clock leaves, balance target, crossbar tightening and a threshold swap after routing",tlb_cluster,final (extracted),00c48a5,-0.0697,-1.8400,-0.0002,0,0,7014,cluster-route.rst
+"top trial: clock spine, fitted wires, derated views, slices' latency counted twice",tlb_cluster,global route,9176154,-0.0343,-0.0343,0.0219,0,,,cluster-closure.rst
+top trial: slices' ideal latency fixed,tlb_cluster,global route,9593082,-0.0278,-0.0278,0.0213,0,,,cluster-closure.rst
