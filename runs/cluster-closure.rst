@@ -148,3 +148,68 @@ at the global route in ``build/trial-fix``). The gate's clock pin is clocked 200
 those flops' own paths keep +212 ps. The tree stage now gives a gate whose enable still misses after setup repair
 delay buffers ahead of its clock pin, as many as its flops' paths can give up.
 
+Build with these changes
+------------------------
+
+``make cluster-route`` and ``make cluster-gds`` with the flow of commit 1bd2b19, on the routed slice of commit
+f651df9 and its views as ``flow/tlb_slice/views.tcl`` of commit 453371b writes them; 8 threads, 12 for both detailed
+routes. Synthesis to the tree's start took 7 minutes, the tree 10, the global route 15. The tree stage delayed six
+clock gates by 13 buffers in all; the broadcast's gate got one, as far as its flops' paths allowed (+46 ps with the
+band's paths tightened), and four bank arbiters' lookup gates, which capture the crossbar's requests, got two to
+four.
+
+================================== ============== ============== ============== ==============
+Figure                             Global route   Routed         After the ECO  Build of
+                                                  (extracted)    (final)        00c48a5
+================================== ============== ============== ============== ==============
+Setup at SS                        +10.7 ps       -13.1 ps       -43.9 ps       -69.7 ps
+Setup TNS at SS                    0              -13.1 ps       -164.6 ps      -1,840 ps
+Crossbar requests at SS            +36.9 ps       -13.1 ps       -43.9 ps       -42.5 ps
+Crossbar grants at SS              +47.3 ps       +21.3 ps       +24.1 ps       -69.7 ps
+Hold at SS                         +47.4 ps       +45.5 ps       +43.5 ps       -0.0 ps
+Hold at FF                         +20.6 ps       +14.9 ps       +16.0 ps       -0.2 ps
+Data pins over 120 ps at SS        20 (estimate)  52, worst 142  23, worst 171  217, worst 161
+Data pins over 90 ps at SS         --             1,602          --             2,586
+Band's flops, spread at SS         51.6 (tree)    117.2 ps       111.3 ps       315 ps
+================================== ============== ============== ============== ==============
+
+Routed and after the ECO, the columns are the flow's own reports on the extracted SPEF (``5_2_route.spef`` with
+``reports/5_4_eco_summary.txt``, and ``reports/6_summary.txt``); the spread is ``clock_report.tcl``'s late arrivals.
+The detailed route took 59 minutes to no marker in seven passes (9,352, 1,980, 2,009, 115, 2, 2, 0). The threshold
+swap after it found two cells and moved nothing. Before the ECO, the failing request is the longest of the crossbar, from
+``u_slice0/miss_valid`` at the west end to bank 7's round robin (``after_last[7]``) at the east end, and two hold
+buffers of the arbiter's own feedback sit on it (46 ps). After the ECO the worst is the other end of the band, from
+``u_slice7``'s miss register to bank 0's lookup register (``bank_req_vpn[4]``).
+
+The spine did not hold its skew on the routed clock nets: the taps whose flops needed ten delay buffers (0, 1 and
+6) arrive 60 to 65 ps after their slices, and tap 7 (1,909 flops, 40 clock gates) spreads over 112 ps. The delay
+buffers of a chain stand at one place in the estimate and are legalized apart, so their wires are missing from the
+balance, and the clock nets' fitted values were off by 26% on average. Balancing on the global route's estimate, or
+with the chains placed as they will be legalized, is the next step.
+
+Hold buffers: the hold repairs after the tree and before the global route inserted 3,104 and 6,788 buffers (9,892,
+against 9,510 in the build of 00c48a5). Of the 9,189 buffers named ``hold*`` in ``5_1_grt.odb``, the chains end at
+4,124 scan inputs, 342 flop data pins, 427 slice inputs, 12 scan enables and 1,369 logic inputs. The scan paths take
+most of them, repaired to the global route's 30 ps margin with ``scan_en`` free, so the better tree did not lower
+the count.
+
+Post-route ECO
+--------------
+
+``flow/tlb_cluster/eco.tcl`` (stage ``5_4_eco``) reads ``5_3_swap.odb`` and its routed parasitics, repairs data
+transitions to 90 ps with ``repair_design``, sizes for setup with ``repair_timing -sequence sizeup,vt_swap``, repairs
+hold at both corners in both modes to 8 ps with delay cells at the endpoints that ``repair_timing -hold`` leaves,
+legalizes only the new and resized cells, takes the wires off every net whose pins changed or moved, and routes them
+again (``global_route -start_incremental`` and ``-end_incremental``, then ``detailed_route``, which it runs again
+after taking the wires off a net that stops it with DRT-1231). It stops on a missing input (seen once with no SPEF)
+and on any marker left. On this build it inserted 1,147 buffers and resized 272 cells (1.98% of 71,825 instances)
+for 847 slew misses, and sizing took setup from -10.3 to +11.6 ps on the estimate of the new nets. The route took
+52.5 minutes on 12 threads to no marker in twelve passes (13,382, 1,198, 960, 104, 65, 20, 19, 13, 7, 3, 3, 0).
+
+The ECO made timing worse. The router went over every tile again, as in the trial on the build of 00c48a5 (37
+minutes a pass on 4 threads), and the incremental global route re-assigned the layers of the nets it touched, which
+the global route stage had put on M4 to M6 by their resistance: setup went from -13.1 to -43.9 ps, and 23 pins over
+120 ps remain, some of them new. As it stands the stage repairs the hold and most slews but costs the crossbar 30
+ps; it needs an incremental route that keeps the layer assignment and the untouched wires, or a repair that moves
+no cell (threshold swaps and in-place sizing).
+

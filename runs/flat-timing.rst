@@ -245,3 +245,26 @@ Hold into the slices at FF       +11.2 ps       -1.8 ps        -2.5 ps
 The top now repairs against what flat timing sees, to within a ps. At SS the new views also show hold -5.6 ps on
 an SM request input into ``u_slice1``, a port path whose budget counts from the mean arrival of the registers in the
 session, which in flat timing includes the slices' registers. The top's hold repair treats it as any other miss.
+
+Routed run on the slice of commit f651df9 and the top of the flow of commit 1bd2b19
+-----------------------------------------------------------------------------------
+
+The top was built on the views with the derates' share, with its clock spine and the fitted wire estimate
+(``cluster-closure.rst``). ``make flat-timing CHECKS_THREADS=1`` ran while the top's sign-off run was rewriting its
+report, so the ``*_top_alone_ps`` fields read ``none``; the top alone is taken from the flow's own final report
+(``reports/6_summary.txt``) below.
+
+========== ========== ============ ============ ============ ============ ============ =======================
+Mode       Corner     Setup WNS    Hold WNS     Into slices  Out of       Top alone    Outcome
+                                                             slices
+========== ========== ============ ============ ============ ============ ============ =======================
+func       SS         -47.3 ps     +20.9 ps     setup +15.0  setup -47.3  setup -43.9  FAIL, negative slack
+func       FF         +287.6 ps    +3.8 ps      hold >= 10.2 hold +13.6   hold +16.0   PASS
+shift      SS         +1,066.1 ps  +20.9 ps     --           --           --           PASS
+shift      FF         +1,159.5 ps  +3.8 ps      hold >= 10.2 hold +13.6   --           PASS
+========== ========== ============ ============ ============ ============ ============ =======================
+
+Hold across the boundary now reads the same flat as the top and the slice alone: the worst hold at FF, +3.8 ps, is
+inside the slices, the slice's own figure. The setup miss is the crossbar request that the top alone shows at -43.9
+ps, 3.4 ps worse flat, where the mean clock arrival that the port budgets count from differs. The miss stands in
+signoff/pending under ``flat-timing/func/SS``, and the rows of the other three sessions are taken out.

@@ -19,3 +19,6 @@ slice with scan_en's shift budget in its global-route hold repair,tlb_slice,fina
 "top with split clock leaves, balance target, crossbar tightening and a threshold swap after routing",tlb_cluster,final (extracted),00c48a5,-0.0697,-1.8400,-0.0002,0,0,7014,cluster-route.rst
 "top trial: clock spine, fitted wires, derated views, slices' latency counted twice",tlb_cluster,global route,9176154,-0.0343,-0.0343,0.0219,0,,,cluster-closure.rst
 top trial: slices' ideal latency fixed,tlb_cluster,global route,9593082,-0.0278,-0.0278,0.0213,0,,,cluster-closure.rst
+top with the clock spine and fitted wires,tlb_cluster,global route,1bd2b19,0.0107,0.0,0.0206,0,,,cluster-closure.rst
+top with the clock spine and fitted wires,tlb_cluster,detailed route (extracted),1bd2b19,-0.0131,-0.0131,0.0149,0,0,,cluster-closure.rst
+top with the clock spine and fitted wires,tlb_cluster,final after the ECO (extracted),1bd2b19,-0.0439,-0.1646,0.0160,0,0,,cluster-closure.rst

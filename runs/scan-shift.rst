@@ -32,3 +32,10 @@ top ``3_place`` of an earlier placement   Icarus, four-state                    
 Not run: the top's routed netlist, which does not exist yet. The test never lowers ``scan_en``, so the capture
 cycle is not simulated. Verilator has no unknown values, so only the Icarus runs would show one. A cell in a chain
 other than a buffer, an inverter or a scan flop (a lockup latch, for example) is reported as a broken chain.
+
+Routed top of the flow of commit 1bd2b19
+----------------------------------------
+
+``make cluster-scan-sim`` on the top's ``6_final.v`` with the slice's routed netlist passed all 36 chains in 154 s,
+and ``make cluster-scan-sim-broken`` failed on chain 34 alone (``SCAN BREAK CAUGHT: chain 34 fails and every other
+chain passes``, 158 s).
