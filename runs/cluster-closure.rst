@@ -213,3 +213,20 @@ the global route stage had put on M4 to M6 by their resistance: setup went from 
 ps; it needs an incremental route that keeps the layer assignment and the untouched wires, or a repair that moves
 no cell (threshold swaps and in-place sizing).
 
+Sign-off of this build
+----------------------
+
+``signoff run signoff/tlb_cluster.toml -j 10 --record --out build/signoff-top`` (76 minutes) ended ``SIGNOFF FAIL
+tlb_cluster (not signed off): 26 passed; failed: slack, levels; open: electrical``. Routing, drc, lvs, clocks (the
+clock slews and the port registers' skew), the grid and the drop (0.28% on VDD and 0.30% on VSS at the bumps) pass.
+
+- slack: setup at SS by 43.0 ps on 9 endpoints (TNS -156.4 ps), the five reported all crossbar requests into the
+  arbiters of banks 0 and 7. Hold passes at every corner in both modes, so the six hold rows of the last build had
+  nothing under them and are taken out.
+- electrical: 22 pins over 120 ps at SS (worst ``u_bank_arbiter3/_694_/A2`` at 170.4 ps), 7 at TT, 4 at FF.
+- levels: ``no run of its own has judged this GDS`` for the slice. ``make cluster-gds`` streamed the slice's GDS
+  again from its DEF at 07:09, after the slice's sign-off run had judged the stream before it.
+
+signoff/pending carries this run's figures for slack and electrical. No run has checked the new rows.
+``make targets-top targets-channels targets-ir``: SLVT 16.2% (8,960 of 55,172 cells), channels 9.94 to 10.37 um, IR
+sums 0.77% (VDD) and 0.84% (VSS) against 3%, all pass.

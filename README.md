@@ -8,78 +8,92 @@ to every slice in one order, and talks to the page walker, the fault handler and
 built on ASAP7 at 800 MHz with 64 SRAMs. Both levels are routed, the slice at its fixed outline. The slice is signed
 off (SIGNOFF PASS on the build of commit f651df9); the top is not.
 
-![Placed cluster](doc/images/cluster_placed.png)
-
-The top as placed by `make cluster-place` (the flow of commit 7117aa9, with the views of the placed slice): the
-eight slices in one row with channels of about 10 um, and the shared band below them with the collector and
-broadcast at its centre and the walker, fault and register logic at the east end. `scripts/layout_picture.py` drew
-it from the placed database's DEF.
-
 ![Routed cluster](doc/images/cluster_routed.png)
 
-The top as routed by `make cluster-gds cluster-picture` (the flow of commit 00c48a5, on the routed slice's views
-of commit f651df9), drawn from the final DEF with the filler cells that cover the band and channels.
+The top as routed by `make cluster-gds` (the flow of commit 1bd2b19, on the routed slice's views of commit
+f651df9), drawn by `make cluster-picture` from the final DEF without fill and taps. The eight slices stand in a row
+under the SM pins. The bank arbiters sit below their slices, the collector and broadcast at the centre of the band,
+and the walk queue, fault buffer and register port at the east end. Grey cells are repair, hold and port buffers.
+
+![Routed slice](doc/images/slice_routed.png)
+
+The slice as routed by `make slice-gds` (commit f651df9), drawn by `make slice-picture` from its final DEF without
+fill and taps. The L2 tag SRAMs stand on the west edge and the data SRAMs on the east edge. The micro-TLB's tag CAM
+and its SRAM sit in the north of the middle, and the pending-miss table runs beside and below the CAM. Synthesis
+flattened the slice, so a cell that lost its unit's name is drawn in the unit of most of the cells it connects to.
 
 ## Targets and results
 
-Figures come from the runs named beside them, recorded in [runs/](runs/). Timing is at the SS corner with 5% OCV,
-38 ps of setup uncertainty, scan flops and clock gates. The SRAMs have only a typical view, so every figure on a path
-through them is an estimate. Both levels are routed and have been through a whole sign-off run.
+The table holds the specification's targets, each with the run that measured it and the commit that the figure
+comes from. Runs are recorded in [runs/](runs/). Timing is at the SS corner with 5% OCV, 38 ps of setup
+uncertainty, scan flops and clock gates, on extracted parasitics. The SRAMs have only a typical view, so every
+figure on a path through them is an estimate. The flow's own gates at each stage are in the run records.
 
-| Item | Target | Measured | Run |
-|---|---|---|---|
-| Setup uncertainty | 38 ps | 38 ps in every SDC | constraints/ |
-| Hold uncertainty | 5 ps | 5 ps in every SDC | constraints/ |
-| Max transition, data | 120 ps (B0: 90 ps) | slice: none over, worst 100.4 ps at SS; top: 217 pins over 120 ps at SS, worst 161.2 ps, and 2 at TT and FF | sign-off runs on the builds of f651df9 and 00c48a5 |
-| Port budgets | SM 550/500 ps, PA 625 ps, walker and fault 450 ps, register 2 ns | as locked, in the top's SDC | constraints/ |
-| Slice setup at SS | WNS >= 0 | +10.3 ps, TNS 0, extracted, after 10 threshold swaps (sign-off: +10.5 ps) | slice build of f651df9 |
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS: 27 checks pass, 7 not applicable | slice sign-off of f651df9 |
-| Top sign-off | SIGNOFF PASS | FAIL: 23 checks pass; slack and electrical fail as listed in signoff/pending; routing, drc, lvs and clocks failed only on the last build's pending rows, taken out since | top sign-off of the build of 00c48a5 |
-| Slice hold | >= 0 at SS and FF | +20.9 ps at SS and +3.8 ps at FF in both modes, extracted | slice build and sign-off of f651df9 |
-| Top setup WNS at SS | >= -60 ps at placement | -205.6 ps at placement; -196.9 ps after the tree; -6.4 ps after global route; -85.1 ps routed and -69.7 ps after the threshold swap, extracted (sign-off: -69.7 ps) | top build of 00c48a5 |
-| Top hold | >= 0 at SS and FF | +13.6 ps at SS, +14.8 ps at FF after global route; -0.0 ps at SS, -0.2 ps at FF extracted (sign-off: -0.014 ps at SS, -0.158 ps at FF, one scan path each) | top build of 00c48a5 |
-| VA to PA on a hit | at most 5 cycles | 3 | bench, `+test=workload` |
-| Lookups per cycle | at least 7.9 | 8.000 | bench, `+test=workload` |
-| Walker response to wake | at most 5 cycles | 5, in the workload and over all runs | bench |
-| Slice logic cells | about 25,000 | 24,862 | slice synthesis |
-| Slice utilization | 54% | 54.3% routed at the 102.384 x 180.36 um core | slice build of f651df9 |
-| Channels between slices | at most 12 um | 9.94 to 10.37 um, routed | `make targets` on the top's build of 00c48a5 |
-| SLVT share | at most 25% per level | slice 8.4% and top 22.1%, routed | `make targets` on the builds of f651df9 and 00c48a5 |
-| Hold buffers | under 8% of slice cell area | 4.45% (3,836 buffers, 279.6 um2) | slice build of f651df9 |
-| Static IR drop | 0.75% slice, 2.25% top | slice 0.49% VDD, 0.54% VSS; top 1.37% VDD, 1.36% VSS fed at the bumps; sums 1.87% and 1.90% against 3% | both sign-off runs, `make targets` |
-| Slice power | | 52.4 mW at TT on the workload (estimate: the SRAMs have a typical view only) | slice sign-off of f651df9 |
-| Scan shift through every chain | every chain passes; a cut chain fails | slice: 4 chains pass on the routed netlist of f651df9, a cut chain 2 fails; top: 36 chains pass on the routed netlist of 00c48a5, a cut chain 34 fails | scan shift runs on both levels' builds |
-| Coverage | 90% lines and branches | top 100% lines, 99.6% branches; slice 100% and 100% | `signoff --only coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | top 30 of 30 and 19 of 20; slice 30 of 30 and 20 of 20 | `signoff --only mutants` |
+| Item | Target | Measured | Run | Commit |
+|---|---|---|---|---|
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass, 6 not applicable, the outline's goals among them | `make slice-signoff` (`-j 3 --record`) | f651df9 |
+| Top sign-off | SIGNOFF PASS | FAIL: 26 checks pass (routing, drc, lvs, clocks, ir and power among them); slack and electrical stand in signoff/pending; levels fails because the slice's GDS was streamed again after the slice's own run | `signoff run` (`-j 10 --record`) | 1bd2b19 |
+| Setup at SS, both modes | WNS >= 0 | slice +10.5 ps; top -43.0 ps on 9 endpoints (TNS -156.4 ps), crossbar requests; -13.1 ps routed before the ECO | sign-off's slack check | f651df9, 1bd2b19 |
+| Hold at SS and FF, both modes | WNS >= 0 | slice +20.9 ps at SS, +3.8 ps at FF; top +43.5 ps at SS, +16.0 ps at FF (flow's report); sign-off finds no hold miss | sign-off's slack check | f651df9, 1bd2b19 |
+| Flat timing across the slices | setup and hold >= 0 at SS and FF, both modes | func at SS fails: setup -47.3 ps out of the slices (the crossbar requests), +15.0 ps into them; func at FF, shift at SS and FF pass (hold +3.8 ps at FF, inside the slices) | `make flat-timing` | 1bd2b19 |
+| Setup uncertainty | 38 ps | 38 ps in every SDC | constraints/ | |
+| Hold uncertainty | 5 ps (B0: 10 ps) | 5 ps in every SDC | constraints/ | |
+| Max transition | 120 ps (B0: 90 ps data, 70 ps clock) | slice: none over 120 ps, worst 100.4 ps; top: 22 pins over 120 ps at SS (worst 170.4 ps), 7 at TT, 4 at FF; B0: slice 109 data and 10 clock pins over, top 171 and 2 | sign-off's electrical check; `make b0-margin` for B0 | f651df9, 1bd2b19 |
+| Port budgets | SM request 550 ps, wake 500 ps, PA 625 ps, walker and fault 450 ps, register port 2 ns | as given, in the top's SDC | constraints/ | |
+| VA to PA on a hit | at most 5 cycles | 3 | bench, `+test=workload` | 1bd2b19 |
+| Fill broadcast to wake | at most 4 cycles | 4 (3 for warps waiting in the table, 4 for misses that meet the fill in flight), over all 11 bench runs; walker response to wake 5 | `make wake`; bench | 1bd2b19 |
+| Lookups per cycle | at least 7.9 | 8.000 | bench, `+test=workload` | 1bd2b19 |
+| Slice utilization | 54%, outline fixed at RTL freeze | 54.3% routed at the 102.384 x 180.36 um core, die 106.704 x 184.68 um | `make targets`, sign-off's goals | f651df9 |
+| Channels between slices | at most 12 um | 9.94 to 10.37 um, routed | `make targets` | 1bd2b19 |
+| SLVT share | at most 25% per level | slice 8.4%, top 16.2% (8,960 of 55,172 cells), routed | `make targets` | f651df9, 1bd2b19 |
+| Hold buffers | under 8% of slice cell area | 4.45% (3,836 buffers, 279.6 um2) | `make targets` | f651df9 |
+| Static IR drop | 3% per rail, slice and top together | slice 0.49% VDD, 0.54% VSS; top 0.28% VDD, 0.30% VSS fed at the bumps; sums 0.77% and 0.84% | both sign-off runs, `make targets` | f651df9, 1bd2b19 |
+| SRAM power | 4 mW per 256-word SRAM, 1.5 mW per 32x46 | within the limits of signoff/tlb_slice.limits.toml at TT on the workload (estimate: typical views only); slice 52.4 mW | slice sign-off's power check | f651df9 |
+| Scan shift through every chain | every chain passes, a cut chain fails | slice: 4 chains pass, a cut chain 2 fails; top: 36 chains pass, a cut chain 34 fails | `make slice-scan-sim`, `make cluster-scan-sim` | f651df9, 1bd2b19 |
+| Coverage | 90% lines and branches | top 100% lines, 99.6% branches; slice 100% and 100% | `signoff --only coverage` in CI | 1bd2b19 |
+| Mutants | 26 of 30, 14 of 20 in control | top 30 of 30 and 19 of 20; slice 30 of 30 and 20 of 20 | `signoff --only mutants` in CI | 1bd2b19 |
 
 ## RTL freeze
 
 The RTL is frozen at commit 99600d4. Later changes to rtl/ need a reason from a report, a review finding or a
 failing test. One change has been made since: `FAULTS` now counts a faulted walker response to a stale walk, as the
 register table states, after the bench's `+test=stale_fault` read 0 for such a response where 1 was expected. The
-walk queue has one more flop for it.
+walk queue has one more flop for it. The crossbar keeps one cycle each way: with the top's clock spine and the fitted
+wire estimate it read +36.9 ps on requests and +47.3 ps on grants at the global route, so no register stage was
+added (runs/cluster-closure.rst).
 
 The slice's outline is fixed at a core of 102.384 x 180.36 um in a die of 106.704 x 184.68 um, which 54% gives
 with 20% of the scan netlist's cell area allowed for the clock tree, repair and hold buffers (commit 94a63c7). The
-routed slice is at 54.3% there.
+routed slice is at 54.3% there, and its sign-off holds the outline as goals.
 
 ## What is open
 
-- The top's sign-off. Its whole run on the build of commit 00c48a5 (`signoff run signoff/tlb_cluster.toml -j 12
-  --record`) fails two checks, each item listed with its figure in signoff/pending (runs/cluster-route.rst):
-  - slack: setup -69.7 ps at SS on 83 endpoints of the crossbar, the worst the grant from bank 0's arbiter to
-    slice 0 through the OR of the eight banks' grants, launched late in the top's tree, whose flops spread over
-    315 ps at SS. Hold misses by 0.014 to 0.158 ps on one scan path of a bank arbiter at each corner. The routed
-    wires still lose 50 to 80 ps against the global route's estimate, and the threshold swap after routing won
-    back 15 ps; sizing or buffering there needs a detailed route of the ECO, which has not been run.
-  - electrical: 217 pins over 120 ps at SS (the worst 161.2 ps), 2 at TT and 2 at FF, on nets whose routed load is
-    up to twice the placement estimate's. No repair runs on routed wires.
-  Routing, drc, lvs and clocks now pass but for the last build's pending rows, which have been taken out; a run of
-  `--only slack,electrical` checked the new rows, and the whole run has not been repeated with them.
-- Flat timing across the hierarchy (`make flat-timing`, runs/flat-timing.rst) fails on the routed netlists: setup
-  -89.4 ps at SS into the slices, 19.7 ps worse than the top alone, and hold -2.5 ps at FF into the slices in both
-  modes, and hold by under 0.05 ps at SS in the top. `make targets` passes every target on the routed builds of both
-  levels.
+The top is not signed off. Its build with the flow of commit 1bd2b19 (runs/cluster-closure.rst) and its whole
+sign-off run (`signoff run signoff/tlb_cluster.toml -j 10 --record`) leave these, each with its figure in
+signoff/pending:
+
+- slack: setup -43.0 ps at SS on 9 endpoints, crossbar requests into the arbiters of banks 0 and 7 at the two ends
+  of the band. Routed, before the post-route ECO, the only miss was -13.1 ps. The crossbar's requests lost 50 ps
+  from the global route's estimate to extraction, and the ECO's route another 31 ps. Hold passes at every corner in
+  both modes.
+- electrical: 22 pins over 120 ps at SS (the worst 170.4 ps), 7 at TT and 4 at FF, on nets that the ECO's route
+  changed after its repair.
+- levels: the slice's GDS was streamed again by `make cluster-gds` after the slice's own sign-off run, which judged
+  the earlier stream of the same DEF, so the top's run finds no slice run on its GDS. A slice run on the new stream
+  has not been made.
+- Flat timing (`make flat-timing`, runs/flat-timing.rst) fails func at SS by 47.3 ps on the same requests; func at
+  FF and shift at SS and FF pass. The slice's views now carry the derates' share, so the top and flat timing agree
+  across the boundary to within 3.4 ps.
+
+- The top's post-route ECO stage (`5_4_eco`) repairs hold and most slews but routes every tile again, and its
+  incremental global route re-assigns the layers of the nets it touches: setup went from -13.1 ps routed to -43.9
+  ps after it. It needs a route that keeps the layer assignment and the untouched wires, or a repair that moves no
+  cell.
+- The clock spine spreads the band's flops over 48.5 ps on the estimate at the tree and 117.2 ps on the routed
+  clock nets at SS, against the aim of 60 ps. The columns that needed ten delay buffers arrive 60 to 65 ps after
+  their slices, because a chain's buffers stand at one place in the balance and are legalized apart.
+- B0: `make b0-margin` on the routed databases gives the slice 0.31% of its instances against the 3% change limit,
+  and the top 0.31% (173 of 55,172: 171 data pins over 90 ps, the worst 171.5 ps, and 2 clock pins over 70 ps, no hold endpoint under 5 ps), against 4.56% on the build of commit 00c48a5.
 - The scan shift simulation never lowers `scan_en`, so capture is not simulated.
 - One of the top's control mutants survives: the reset of a slice's second request register (`req1_valid` in
   `u_slice4`) held off. `make mutant-proofs` proves by k-induction that the request stage and this mutant are equal
@@ -87,11 +101,13 @@ routed slice is at 54.3% there.
   the slice as four). In the first edge of a later reset the mutant's `req1_valid` can still be 1, and it reaches
   `req1_miss` inside the slice. That the slice's registers keep no trace of it is reasoned, not proved.
 - The slice's ECO stage and the scan stitch scripts of the two levels repeat their session set-up and helper procs.
-  Sharing them changes the slice's stage inputs and so its build. The threshold swap's procs are shared
-  (flow/vt_swap.tcl) since commit f651df9.
+  Sharing them changes the slice's stage inputs and so its build.
 - The test of the micro-TLB overlap pick assumes that free entries are filled from the lowest, which the
   specification does not state. The test of a stale L2 hit relies on the broadcast being saturated to hold the hit
   back, and its failing copy was seen to fail at one seed only.
+- The fill broadcast to wake check (`make wake`) runs on RTL only.
+- `make signoff` has not been run from a clean checkout in one invocation; each of its steps has run through the
+  same make targets.
 
 ## Documents
 
@@ -111,13 +127,13 @@ Verilator, Icarus Verilog, KLayout's Python module (`$PYTHON_EXE`) and rumur for
 
 The test command is `make ci`, which `.ci/run` calls after installing the packages it needs. It runs, three at a
 time, the lock check and the function checks of both levels through `signoff` (design, bench, coverage and
-mutants), the four-state simulation after reset, the mutant proofs, the slice's flow through placement with its
+mutants), the four-state simulation after reset, the mutant proofs, the fill broadcast to wake check, the slice's flow through placement with its
 landing checks and `signoff run --early`, and `signoff run --early` on the top's synthesized netlist with the
 placed slice's views.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks above, about 30 minutes |
+| `make ci` | the landing checks above, about 15 minutes |
 | `make model` | the two Murphi models, about five minutes, outside CI |
 | `make slice-place`, `make cluster-place` | each level through placement |
 | `make slice-check`, `make cluster-check` | the floorplan, scan and channel checks of a placed level |
@@ -125,9 +141,13 @@ placed slice's views.
 | `make mutant-proofs` | the proof of the request stage's reset mutant, and its failing copy, a few seconds |
 | `make slice-route`, `make slice-gds`, `make slice-abstract` | the slice's back end and its views |
 | `make slice-signoff` | the slice's whole sign-off run, about 25 minutes |
-| `make cluster-cts`, `make cluster-grt`, `make cluster-route`, `make cluster-gds` | the top's back end, about 1.5 hours to its detailed route on 8 and 12 threads |
+| `make cluster-cts`, `make cluster-grt`, `make cluster-route`, `make cluster-eco`, `make cluster-gds` | the top's back end, about 1.5 hours to its detailed route and another hour for the ECO's route, on 8 and 12 threads |
 | `make slice-scan-sim`, `make cluster-scan-sim` | the scan shift simulation through every chain of a level |
 | `make flat-timing`, `make targets` | flat timing across the hierarchy and the targets that sign-off does not measure |
+| `make wake` | the fill broadcast to wake latency over every bench run, with a monitor at the slices' broadcast pins (in CI) |
+| `make b0-margin` | the B0 stepping's transition and hold misses of both routed levels against its 3% change limit |
+| `make cluster-wire-rc` | the top's wire estimate fitted again to the current routed build (flow/tlb_cluster/wire_rc.tcl) |
+| `make slice-picture`, `make cluster-picture` | the layout pictures of the routed levels |
 | `make signoff` | both levels from RTL to GDS, both sign-off runs and the checks above |
 
 Each flow stage saves a database under `build/` and is stamped with a hash of its inputs, so it reruns only when
