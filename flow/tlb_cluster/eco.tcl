@@ -91,6 +91,52 @@ keep_weak_buffers_out
 repair_design
 report_figures design_repair
 
+# Return the hold buffers on the worst path to each endpoint under a setup margin at SS.
+proc hold_buffers_on_setup_paths {setup_margin} {
+  set names {}
+  set paths [find_timing_paths -path_delay max -scenes ss -slack_max $setup_margin -group_path_count 1000 \
+    -endpoint_path_count 1]
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set name [get_full_name [get_property $point pin]]
+      if {[regexp {^(.*/)?hold[0-9]+/Y$} $name]} {
+        dict set names [file dirname $name] 1
+      }
+    }
+  }
+  return [dict keys $names]
+}
+
+# take hold buffers off the failing setup paths
+# Hold repair before routing works to a 30 ps margin and puts its buffers wherever a short path meets a long one.
+# On the routed top of the flow of commit 1bd2b19, two of them stood on the worst crossbar request (46 ps), whose
+# hold kept far more than that. Each is removed while the hold slack through it, less its own delay, stays above
+# the ECO's hold margin at both corners.
+proc remove_setup_hold_buffers {setup_margin hold_margin} {
+  set removed 0
+  foreach name [hold_buffers_on_setup_paths $setup_margin] {
+    set output [get_pins $name/Y]
+    set input [get_pins $name/A]
+    set slack [get_property $output slack_min]
+    set delay [expr {[get_property $output arrival_max_rise] - [get_property $input arrival_max_rise]}]
+    if {$slack - $delay < $hold_margin} {
+      puts [format "Hold buffer %s kept: hold slack %.1f ps, delay %.1f ps" $name $slack $delay]
+      continue
+    }
+    puts [format "Hold buffer %s removed: hold slack %.1f ps, delay %.1f ps" $name $slack $delay]
+    remove_buffers [get_cells $name]
+    incr removed
+  }
+  return $removed
+}
+
+set eco_hold_margin 8
+set hold_buffer_setup_margin 20
+lappend summary "[remove_setup_hold_buffers $hold_buffer_setup_margin $eco_hold_margin] hold buffers taken off paths under\
+  $hold_buffer_setup_margin ps of setup slack"
+puts [lindex $summary end]
+report_figures hold_buffers_removed
+
 # size the crossbar for setup
 # Only sizing and threshold swaps are allowed, so that no path gets a new topology.
 set setup_before [worst_slack -max -scene ss]
@@ -125,7 +171,6 @@ proc mend_hold_endpoints {margin cell} {
 # The B0 stepping adds 5 ps to the hold uncertainty, so every endpoint is given at least that, and 3 ps more for
 # the difference between the repair's estimate of the new nets and their extraction. The delay cells are freed
 # for this repair, and so are the weak buffers.
-set eco_hold_margin 8
 set hold_cell HB1xp67_ASAP7_75t_R
 unset_dont_use HB*_ASAP7*
 let_weak_buffers_in
@@ -230,8 +275,11 @@ puts $file [join $summary \n]
 close $file
 
 # close the incremental global route
+# The touched nets are assigned to layers by their resistance, as in the global route stage. Without the flag the
+# incremental route put them back on the low layers, and on the build of the flow of commit 1bd2b19 the crossbar
+# requests went from -13.1 ps routed to -43.9 ps after this stage.
 set route_start [clock seconds]
-global_route -end_incremental -congestion_report_file $reports/5_4_eco_congestion.rpt
+global_route -end_incremental -resistance_aware -congestion_report_file $reports/5_4_eco_congestion.rpt
 puts "Incremental global route took [expr {[clock seconds] - $route_start}] s"
 
 # route the changed nets
