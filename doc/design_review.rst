@@ -165,3 +165,60 @@ Second review
      - One invalidation at a time. A write during one is acknowledged, starts nothing and sets ``INVAL_REFUSED``.
        ``INVAL_DONE`` is cleared before the acknowledge of a write that starts one.
      - ``+test=inval``, ``+test=csr``, Murphi ``messages.m``
+
+Crossbar register stages
+------------------------
+
+After the top's sign-off run on the build of the flow of commit 1bd2b19 missed setup at SS by 43.0 ps on the
+crossbar's requests, a register stage each way for every slice was proposed, below the slice in the band, with each
+bank arbiter skipping a granted slice for four edges. The change was reviewed as the plan was, against the
+requirements, the *Specification* sections Crossbar and Timing budget as changed, *Slice boundary* (section Miss
+request), the RTL of the change and the message model. These cases were worked cycle by cycle without a fault: a
+four-edge mask is exactly enough (with three, the old miss is granted again), two slices to one bank, consecutive
+misses to two banks, credits running out, a ``core_clk`` reset with a miss or a grant in a stage, the stage's clock
+gate under ``scan_en``, a sweep with misses in the stages, and the hit and wake latencies, which do not pass through
+the crossbar. The stage was not made, because of X1. X2 and X4 concern only the staged RTL. X3 holds for the design
+as it stands, since a miss can wait in a bank's queue as it could in a stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 32 27
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - X1
+     - A stage below its slice leaves the long leg as it was: from the stage to a bank arbiter's registers is still
+       up to 800 um of band (about 560 ps). Only the slice's own part of the old path moves to the short leg, about
+       40 ps, against the 43.0 ps miss, and a stage clocked from a band tap that arrives 60 to 65 ps after its
+       slice gives that back on the slice 0 to bank 7 path.
+     - serious
+     - Not made. The crossbar stays a single cycle each way and its requests are closed in the layout (the runs
+       record *Closing the top*). A stage that helps would sit at the band's centre, where no leg exceeds about
+       400 um, but it sends every request bus to the centre and back, about 200 more east-west wires there than
+       the band was sized for.
+     - the top's sign-off run (setup at SS on the crossbar requests)
+   * - X2
+     - The slice's bench elaborates the whole cluster, so a change of the cluster's RTL or of *Slice boundary*
+       changes inputs that the slice's sign-off judged.
+     - moderate
+     - For the staged RTL only: run the slice's sign-off again on the changed commit.
+     - not applicable, the stage was not made
+   * - X3
+     - The message model's rule "bank lookup" marks a pending entry sent, reads the L2 and queues its walk in one
+       step. In the design a miss can wait in the bank's lookup queue after the slice has sent it. Slices 1 and 0
+       miss on the unmapped page P while walk W of P is in flight. Slice 0 sends P a few cycles before W's fault
+       is broadcast, and the fault marks slice 0's entry faulted. Slice 0's lookup then misses in the L2 after W
+       has ended and starts a second walk of P, which faults and is recorded a second time.
+     - minor
+     - Split the rule into a send and an L2 read with a queue place between them, and allow a walk of a faulted
+       page only from a miss sent before the fault. Until then the window is listed among what the message model
+       leaves out (*Model checking*).
+     - not covered. ``+test=faults`` accepts a second faulted walk of a page but does not aim at the window.
+   * - X4
+     - The staged RTL's flop count in the specification left out the arbiters' wider grant masks (128 flops).
+     - minor
+     - For the staged RTL only.
+     - not applicable, the stage was not made

@@ -301,6 +301,8 @@ The message model was cut to finish within five minutes, and it leaves out the f
 * the bank's two-cycle read and write of a fill, the crossbar's grants and credits, the PA port and the clock
   crossing of the register port,
 * a full pending-miss table and a merge of two warps, which need more warps than the model has.
+* the time a miss waits in a bank's lookup queue after its slice has sent it: the model reads the L2 when the
+  miss is sent, so a second walk of a page whose fault is broadcast while the miss waits is never reached.
 
 The fill-pipeline model leaves out the following:
 
