@@ -76,21 +76,6 @@ proc net_pins {} {
 }
 set pins_before [net_pins]
 
-# open an incremental route on the flow's layers
-set_routing_layers -signal $signal_layers -clock $clock_layers
-dict for {layer adjustment} $routing_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -start_incremental
-
-# repair transitions on the extracted wires
-# Design repair leaves clock nets alone, so the tree keeps its topology. The nets that repair makes have no
-# parasitics until the route is extracted, so the figures printed after each repair are optimistic for them.
-set_repair_targets
-keep_weak_buffers_out
-repair_design
-report_figures design_repair
-
 # Return the hold buffers on the worst path to each endpoint under a setup margin at SS.
 proc hold_buffers_on_setup_paths {setup_margin} {
   set names {}
@@ -108,10 +93,11 @@ proc hold_buffers_on_setup_paths {setup_margin} {
 }
 
 # take hold buffers off the failing setup paths
-# Hold repair before routing works to a 30 ps margin and puts its buffers wherever a short path meets a long one.
-# On the routed top of the flow of commit 1bd2b19, two of them stood on the worst crossbar request (46 ps), whose
-# hold kept far more than that. Each is removed while the hold slack through it, less its own delay, stays above
-# the ECO's hold margin at both corners.
+# This runs before the incremental route opens, whose merge of two nets' routes stopped with GRT-0703 on a buffer
+# removed inside it. Hold repair before routing works to a 30 ps margin and puts its buffers wherever a short path
+# meets a long one. On the routed top of the flow of commit 1bd2b19, two of them stood on the worst crossbar request
+# (46 ps), whose hold kept far more than that. Each is removed while the hold slack through it, less its own delay,
+# stays above the ECO's hold margin at both corners.
 proc remove_setup_hold_buffers {setup_margin hold_margin} {
   set removed 0
   foreach name [hold_buffers_on_setup_paths $setup_margin] {
@@ -132,10 +118,37 @@ proc remove_setup_hold_buffers {setup_margin hold_margin} {
 
 set eco_hold_margin 8
 set hold_buffer_setup_margin 20
+set pins_kept [net_pins]
 lappend summary "[remove_setup_hold_buffers $hold_buffer_setup_margin $eco_hold_margin] hold buffers taken off paths under\
   $hold_buffer_setup_margin ps of setup slack"
 puts [lindex $summary end]
 report_figures hold_buffers_removed
+
+
+# open an incremental route on the flow's layers
+set_routing_layers -signal $signal_layers -clock $clock_layers
+dict for {layer adjustment} $routing_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
+# reconnect a load of each net that a removal merged, so that the incremental route takes it
+dict for {name pins} [net_pins] {
+  if {![dict exists $pins_kept $name] || [dict get $pins_kept $name] ne $pins} {
+    set net [$block findNet $name]
+    set iterm [lindex [$net getITerms] end]
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+# repair transitions on the extracted wires
+# Design repair leaves clock nets alone, so the tree keeps its topology. The nets that repair makes have no
+# parasitics until the route is extracted, so the figures printed after each repair are optimistic for them.
+set_repair_targets
+keep_weak_buffers_out
+repair_design
+report_figures design_repair
 
 # size the crossbar for setup
 # Only sizing and threshold swaps are allowed, so that no path gets a new topology.
