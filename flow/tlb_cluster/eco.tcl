@@ -116,11 +116,13 @@ proc remove_setup_hold_buffers {setup_margin hold_margin} {
   return $removed
 }
 
+# The route after this stage lost 34 ps on the crossbar requests of the build of the flow of commit 1bd2b19 (+11.7
+# ps on this stage's estimate, -22.1 ps extracted), so every path within 50 ps of failing is treated as failing.
 set eco_hold_margin 8
-set hold_buffer_setup_margin 20
+set eco_setup_margin 50
 set pins_kept [net_pins]
-lappend summary "[remove_setup_hold_buffers $hold_buffer_setup_margin $eco_hold_margin] hold buffers taken off paths under\
-  $hold_buffer_setup_margin ps of setup slack"
+lappend summary "[remove_setup_hold_buffers $eco_setup_margin $eco_hold_margin] hold buffers taken off paths under\
+  $eco_setup_margin ps of setup slack"
 puts [lindex $summary end]
 report_figures hold_buffers_removed
 
@@ -144,17 +146,23 @@ dict for {name pins} [net_pins] {
 
 # repair transitions on the extracted wires
 # Design repair leaves clock nets alone, so the tree keeps its topology. The nets that repair makes have no
-# parasitics until the route is extracted, so the figures printed after each repair are optimistic for them.
+# parasitics until the route is extracted, so the figures printed after each repair are optimistic for them. Data
+# pins are repaired to 110 ps, below the specification's 120 ps. Repaired to the B0 stepping's 90 ps, the build of
+# the flow of commit 1bd2b19 took 1,111 buffers on 847 nets, many of them crossbar requests, whose new wires read
+# too well here. Its routed database had 1,602 data pins over 90 ps (2.2% of its instances), within the B0 ECO's
+# 3%, so the B0 ECO repairs those.
 set_repair_targets
+set_max_transition 110 [current_design]
 keep_weak_buffers_out
 repair_design
 report_figures design_repair
 
 # size the crossbar for setup
-# Only sizing and threshold swaps are allowed, so that no path gets a new topology.
+# Only threshold swaps and sizing are allowed, so that no path gets a new topology. A threshold swap is tried
+# first, because it keeps the cell's footprint and wires.
 set setup_before [worst_slack -max -scene ss]
 set tns_before [total_negative_slack -max -scene ss]
-repair_timing -setup -setup_margin $setup_margin -sequence sizeup,vt_swap -skip_last_gasp
+repair_timing -setup -setup_margin $eco_setup_margin -sequence vt_swap,sizeup -skip_last_gasp
 lappend summary [format "setup sizing at SS: WNS %.1f to %.1f ps, TNS %.1f to %.1f ps" $setup_before \
   [worst_slack -max -scene ss] $tns_before [total_negative_slack -max -scene ss]]
 puts [lindex $summary end]
