@@ -230,3 +230,78 @@ clock slews and the port registers' skew), the grid and the drop (0.28% on VDD a
 signoff/pending carries this run's figures for slack and electrical. No run has checked the new rows.
 ``make targets-top targets-channels targets-ir``: SLVT 16.2% (8,960 of 55,172 cells), channels 9.94 to 10.37 um, IR
 sums 0.77% (VDD) and 0.84% (VSS) against 3%, all pass.
+
+Crossbar register stage, reviewed and not made
+----------------------------------------------
+
+After the sign-off run above, the register stage each way (written earlier and kept out of main) was put to a
+fresh review against the requirements and the changed part of the specification. The review found it serious that
+a stage below its slice leaves the 800 um leg from the stage to the far arbiter as it was, so that it buys only the
+slice's own part of the path (about 40 ps) while the band taps that clock it arrive up to 65 ps after the slices.
+The stage was not made. The review's cases and findings are in *Design review*, section Crossbar register stages,
+and its finding on the message model (a miss that waits in a bank's queue while its page's fault is broadcast) is
+listed among what the model leaves out.
+
+ECO on the routed wires
+-----------------------
+
+Three causes of the ECO's loss were found on the build of the flow of 1bd2b19:
+
+- The incremental global route put the nets it touched back on the low layers. ``global_route -end_incremental``
+  now takes ``-resistance_aware``, as the global route stage does.
+- Hold buffers from the repair before routing (30 ps margin) stood on the failing requests: two on the worst one
+  (46 ps), three at ``u_slice7/miss_vpn[4]`` (99 ps) on the worst after the ECO. The ECO now removes each hold
+  buffer on a path within its setup margin while the hold slack through it, less its delay, keeps the ECO's 8 ps at
+  both corners. Removing a buffer inside the incremental route stopped with ``GRT-0703``, so removal comes before it,
+  and each merged net gets a load reconnected after the route opens, which makes the route take it.
+- Repair to the B0 stepping's 90 ps put 1,111 buffers on 847 nets, many of them crossbar requests, whose new wires
+  read too well on the estimate: the trial's ECO read +11.7 ps and its extraction -22.1 ps. The A0 ECO now repairs
+  data pins to 110 ps and leaves 90 ps to the B0 ECO. The routed database had 1,602 data pins over 90 ps, 2.2% of its
+  instances, within the B0 ECO's 3%. Paths within 50 ps of failing (the 34 ps lost plus margin) are treated as
+  failing, and a threshold swap is tried before sizing.
+
+The trial (``build/eco-trial``, the ECO of commit b0e5f70 with the removal moved ahead of the route, on
+``5_3_swap.odb`` of the flow of 1bd2b19, 12 threads) took 10 hold buffers off, inserted 1,111 cells, resized 271,
+rerouted 2,225 nets and routed to no marker in 50 minutes. Its final report (flow's extraction):
+
+=================================== ================ ================ ================
+Figure                              Routed           ECO of 1bd2b19   ECO trial
+=================================== ================ ================ ================
+Setup at SS                         -13.1 ps         -43.9 ps         -22.1 ps
+Setup TNS at SS                     -13.1 ps         -164.6 ps        -64.7 ps
+Crossbar requests / grants at SS    -13.1 / +21.3    -43.9 / +24.1    -22.1 / +19.7
+Hold at SS / FF                     +45.5 / +14.9    +43.5 / +16.0    +45.2 / +15.7
+Data pins over 120 ps at SS         52               23               6 (worst 130.3)
+=================================== ================ ================ ================
+
+The worst path after the trial runs from ``u_slice7/miss_vpn[4]`` through three hold buffers and several ECO
+buffers of the 90 ps repair to ``u_bank_arbiter0/bank_req_vpn[4]``. That reading led to the 110 ps target and the
+50 ps margin above.
+
+Build of the flow of commit b0e5f70
+-----------------------------------
+
+The top was built again from synthesis with the tree stage legalizing before it measures its taps and the wire
+values refitted to the extraction of the routed build of 1bd2b19 (clock resistance 18% higher, the layers within a
+few percent). Synthesis gave the same netlist. On the tree's estimate the band's flops spread 95.4 ps at SS (112.0
+ps in the build of 1bd2b19) and 58.1 ps at FF. Hold repair inserted 3,645 buffers after the tree and 6,750 before
+the global route (10,395). The global route read +10.2 ps at SS with no overflow, and the detailed route took 53
+minutes to no marker (11,615, 2,102, 1,724, 98, 12, 8, 8, 0).
+
+On its extraction the routed top meets setup: +12.8 ps at SS with no failing endpoint, hold +52.9 ps at SS and
++20.6 ps at FF, 71 data pins over 120 ps and 1,750 over 90 ps at SS, no clock pin over 70 ps
+(``reports/5_4_eco_summary.txt``, before).
+
+The ECO of commit 6854dbf on it took 23 hold buffers off paths within 50 ps, inserted 147 cells, resized 37, swapped
+39 thresholds (0.31% of 72,177 instances) and left 7 pins over 120 ps and setup at +15.2 ps on its estimate, with
+379 nets to route again. The route did not finish: it stopped twice with ``DRT-1231`` on scan enable pins of
+untouched flops (``u_bank_arbiter6/bank_req_vpn[20]``, then a collector queue flop), and the third attempt, after
+taking those nets' wires off, stalled at 1,829 markers for its last passes. The stage stopped on the markers, as it
+is written to, and kept ``5_4_eco_markers.odb``. No final database or sign-off run of this build exists.
+
+The wide taps were not the legalization's doing. The taps whose mean arrives 36 to 64 ps after their slices (0, 1, 6
+and 7) are those whose bank lookup gate took 1 to 3 delay buffers for its late enable, which delays that gate's
+flops on purpose. The paragraph on the spine above reads the cause wrongly.
+
+Open: an ECO route that finishes (the markers come where the detailed route meets pins next to ECO cells; the next
+attempt is the whole route from the kept guides), then the top's sign-off run and flat timing on this build.

@@ -22,3 +22,6 @@ top trial: slices' ideal latency fixed,tlb_cluster,global route,9593082,-0.0278,
 top with the clock spine and fitted wires,tlb_cluster,global route,1bd2b19,0.0107,0.0,0.0206,0,,,cluster-closure.rst
 top with the clock spine and fitted wires,tlb_cluster,detailed route (extracted),1bd2b19,-0.0131,-0.0131,0.0149,0,0,,cluster-closure.rst
 top with the clock spine and fitted wires,tlb_cluster,final after the ECO (extracted),1bd2b19,-0.0439,-0.1646,0.0160,0,0,,cluster-closure.rst
+"ECO trial on the top of the flow of 1bd2b19",tlb_cluster,final after the ECO (extracted),b0e5f70,-0.0221,-0.0647,0.0157,0,0,,cluster-closure.rst
+"top with legalized tap balance and refitted wires",tlb_cluster,global route,b0e5f70,0.0102,0.0,0.0228,0,,,cluster-closure.rst
+"top with legalized tap balance and refitted wires",tlb_cluster,detailed route (extracted),b0e5f70,0.0128,0.0,0.0206,0,0,,cluster-closure.rst

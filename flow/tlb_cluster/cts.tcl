@@ -303,9 +303,7 @@ proc flops_under {inst} {
 }
 
 # Return each tap's arrivals at SS: its ungated flops, its gated flops, all its flops and its slice's flops.
-# The cells are legalized first, because a chain of delay buffers stands at one place until then. Measured before
-# legalization, the taps whose flops took ten delay buffers arrived 60 to 65 ps after their slices on the routed
-# clock nets of the build of the flow of commit 1bd2b19.
+# The cells are legalized first, because a chain of delay buffers stands at one place until then.
 proc tap_arrivals {} {
   global band_taps
   detailed_placement

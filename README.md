@@ -31,9 +31,9 @@ figure on a path through them is an estimate. The flow's own gates at each stage
 
 | Item | Target | Measured | Run | Commit |
 |---|---|---|---|---|
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass, 6 not applicable, the outline's goals among them | `make slice-signoff` (`-j 3 --record`) | f651df9 |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass, 6 not applicable, the outline's goals among them, rerun on the current GDS stream | `make slice-signoff` (`-j 3 --record`) | build of f651df9, run at 1ae9aa0 |
 | Top sign-off | SIGNOFF PASS | FAIL: 26 checks pass (routing, drc, lvs, clocks, ir and power among them); slack and electrical stand in signoff/pending; levels fails because the slice's GDS was streamed again after the slice's own run | `signoff run` (`-j 10 --record`) | 1bd2b19 |
-| Setup at SS, both modes | WNS >= 0 | slice +10.5 ps; top -43.0 ps on 9 endpoints (TNS -156.4 ps), crossbar requests; -13.1 ps routed before the ECO | sign-off's slack check | f651df9, 1bd2b19 |
+| Setup at SS, both modes | WNS >= 0 | slice +10.5 ps; top -43.0 ps on 9 endpoints (TNS -156.4 ps), crossbar requests; -13.1 ps routed before the ECO. Build of b0e5f70: +12.8 ps routed (flow's extraction), its ECO's route did not finish, no sign-off run | sign-off's slack check | f651df9, 1bd2b19 |
 | Hold at SS and FF, both modes | WNS >= 0 | slice +20.9 ps at SS, +3.8 ps at FF; top +43.5 ps at SS, +16.0 ps at FF (flow's report); sign-off finds no hold miss | sign-off's slack check | f651df9, 1bd2b19 |
 | Flat timing across the slices | setup and hold >= 0 at SS and FF, both modes | func at SS fails: setup -47.3 ps out of the slices (the crossbar requests), +15.0 ps into them; func at FF, shift at SS and FF pass (hold +3.8 ps at FF, inside the slices) | `make flat-timing` | 1bd2b19 |
 | Setup uncertainty | 38 ps | 38 ps in every SDC | constraints/ | |
