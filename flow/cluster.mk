@@ -100,6 +100,8 @@ $(eval $(call cluster_stamp,swap,$(CLUSTER_TCL_BACKEND) flow/tlb_cluster/extract
 $(eval $(call cluster_stamp,eco,$(CLUSTER_TCL_BACKEND) flow/tlb_cluster/eco.tcl flow/tlb_cluster/eco_procs.tcl))
 $(eval $(call cluster_stamp,slew,$(CLUSTER_TCL_BACKEND) flow/tlb_cluster/eco_slew.tcl flow/tlb_cluster/eco_procs.tcl \
   flow/tlb_cluster/extract.tcl))
+$(eval $(call cluster_stamp,vt,$(CLUSTER_TCL_BACKEND) flow/tlb_cluster/eco_vt.tcl flow/tlb_cluster/eco_procs.tcl \
+  flow/vt_swap.tcl flow/tlb_cluster/extract.tcl))
 $(eval $(call cluster_stamp,final,$(CLUSTER_TCL_BACKEND) flow/tlb_cluster/final.tcl flow/tlb_cluster/extract.tcl \
   flow/tlb_cluster/final_report.tcl flow/tlb_cluster/clock_report.tcl))
 
@@ -143,8 +145,14 @@ $(CLUSTER_BUILD)/5_5_slew.odb: $(CLUSTER_BUILD)/5_4_eco.odb $(CLUSTER_BUILD)/sta
 	export CLUSTER_EXTRACT_STAGE=5_4_eco; $(call cluster_run,flow/tlb_cluster/extract.tcl,5_4_extract)
 	$(call cluster_run,flow/tlb_cluster/eco_slew.tcl,5_5_slew,$(CLUSTER_ROUTE_THREADS))
 
+# threshold swaps on the extracted transition stage: drivers of pins near the transition limit, and paths into the
+# slices held to a setup margin; no wire changes
+$(CLUSTER_BUILD)/5_6_vt.odb: $(CLUSTER_BUILD)/5_5_slew.odb $(CLUSTER_BUILD)/stamps/vt.sha
+	export CLUSTER_EXTRACT_STAGE=5_5_slew; $(call cluster_run,flow/tlb_cluster/extract.tcl,5_5_extract)
+	$(call cluster_run,flow/tlb_cluster/eco_vt.tcl,5_6_vt)
+
 # fill, netlist, parasitics and reports
-$(CLUSTER_BUILD)/6_final.odb: $(CLUSTER_BUILD)/5_5_slew.odb $(CLUSTER_BUILD)/stamps/final.sha
+$(CLUSTER_BUILD)/6_final.odb: $(CLUSTER_BUILD)/5_6_vt.odb $(CLUSTER_BUILD)/stamps/final.sha
 	$(call cluster_run,flow/tlb_cluster/final.tcl,6_final)
 	export CLUSTER_EXTRACT_STAGE=6_final; $(call cluster_run,flow/tlb_cluster/extract.tcl,6_extract)
 	$(call cluster_run,flow/tlb_cluster/final_report.tcl,6_report)
@@ -196,13 +204,14 @@ cluster-signoff: $(CLUSTER_SIGNOFF_FILES)
 	signoff run $(CLUSTER_SIGNOFF_TOML) -j 8 --out build/signoff-top
 
 .PHONY: cluster-synth cluster-floorplan cluster-place cluster-sources cluster-check cluster-early cluster-ci
-.PHONY: cluster-cts cluster-grt cluster-route cluster-swap cluster-eco cluster-slew cluster-final cluster-gds cluster-picture
+.PHONY: cluster-cts cluster-grt cluster-route cluster-swap cluster-eco cluster-slew cluster-vt cluster-final cluster-gds cluster-picture
 cluster-cts: $(CLUSTER_BUILD)/4_cts.odb
 cluster-grt: $(CLUSTER_BUILD)/5_1_grt.odb
 cluster-route: $(CLUSTER_BUILD)/5_2_route.odb
 cluster-swap: $(CLUSTER_BUILD)/5_3_swap.odb
 cluster-eco: $(CLUSTER_BUILD)/5_4_eco.odb
 cluster-slew: $(CLUSTER_BUILD)/5_5_slew.odb
+cluster-vt: $(CLUSTER_BUILD)/5_6_vt.odb
 cluster-final: $(CLUSTER_BUILD)/6_final.odb
 cluster-gds: $(CLUSTER_BUILD)/6_final.gds
 cluster-picture: doc/images/cluster_routed.png

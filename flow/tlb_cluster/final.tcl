@@ -1,6 +1,6 @@
 # Cluster top fill, netlist and extraction
 
-set input 5_5_slew
+set input 5_6_vt
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] open.tcl]
 source [file join [file dirname [info script]] backend.tcl]
