@@ -11,7 +11,9 @@ all: ci
 -include flow/slice.mk
 -include flow/slice_b0.mk
 -include flow/cluster.mk
+-include flow/cluster_b0.mk
 -include flow/checks.mk
+-include flow/handoff.mk
 -include tests/scan/scan.mk
 -include tests/mutants/mutants.mk
 -include model/murphi/model.mk
