@@ -1,0 +1,7 @@
+# Cluster top, scan shift mode, B0 stepping
+
+source constraints/tlb_cluster.shift.sdc
+
+# B0 hold uncertainty on every clock, and data transition
+set_clock_uncertainty -hold 10 [all_clocks]
+set_max_transition 90 [current_design]

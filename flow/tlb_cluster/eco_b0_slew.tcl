@@ -1,0 +1,368 @@
+# Cluster top B0 transition pass on the routed ECO
+
+set start_time [clock seconds]
+
+# stop on a missing input
+foreach file [list $::env(CLUSTER_BUILD)/eco_b0.odb $::env(CLUSTER_BUILD)/eco_b0.spef \
+    $::env(CLUSTER_BUILD)/reports/eco_b0_changes.txt $::env(SLICE_VIEWS)/tlb_slice_ss.lib \
+    $::env(SLICE_VIEWS)/tlb_slice_ff.lib $::env(PROJECT_ROOT)/constraints/tlb_cluster_b0.func.sdc] {
+  if {![file isfile $file] || [file size $file] == 0} {
+    error "ECO input $file is missing or empty"
+  }
+}
+
+set corners {ss ff}
+set input eco_b0
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] open.tcl]
+source [file join [file dirname [info script]] backend.tcl]
+set_propagated_clock [all_clocks]
+read_stage_parasitics eco_b0
+set reports $build/reports
+set stage eco_b0_slew
+set summary {}
+source [file join [file dirname [info script]] eco_procs.tcl]
+
+# apply the B0 hold uncertainty on top of the A0 constraints, as the ECO does
+set file [open $root/constraints/tlb_cluster_b0.func.sdc]
+set b0_constraints [read $file]
+close $file
+if {![regexp {set_clock_uncertainty -hold ([0-9.]+) \[all_clocks\]} $b0_constraints -> hold_uncertainty]} {
+  error "no hold uncertainty for all clocks in constraints/tlb_cluster_b0.func.sdc"
+}
+set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
+
+# B0 limits, and the transition above which a net is mended
+# The ECO repaired to 85 ps on the placement estimate of its new wires. On the extracted route a net is mended
+# from 87 ps, which leaves room for the scatter of a second route.
+set data_slew_limit 90
+set clock_slew_limit 70
+set mend_limit 87
+set eco_hold_margin 4
+set change_limit 0.03
+
+# Return the data pins and ports over a transition limit at SS, as slews by name. Clock pins and the clocks'
+# ports are left out.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    dict set clock_ports [get_full_name $source] 1
+  }
+}
+proc data_pins_over {limit} {
+  set_max_transition $limit [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -scenes ss -digits 2
+  set log [sta::redirect_string_end]
+  set_max_transition $::data_slew_limit [current_design]
+  set over {}
+  foreach line [split $log \n] {
+    if {[regexp {^\s*$|^max slew|^Pin\s+Limit|^-+$} $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)$} $line -> name slew]} {
+      error "unparsed line in the transition report: $line"
+    }
+    set object [get_pins -quiet $name]
+    if {$object eq "" ? ![dict exists $::clock_ports $name] : ![sta::is_clock $object]} {
+      dict set over $name $slew
+    }
+  }
+  return $over
+}
+
+# Return the clock pins and ports over a transition limit at SS, as slews by name, each measured, because
+# OpenSTA's checker applies no -clock_path limit.
+proc clock_pins_over {limit} {
+  set over {}
+  set objects [lmap clock [all_clocks] {get_property $clock sources}]
+  foreach pin [get_pins -hierarchical *] {
+    if {[sta::is_clock $pin]} {
+      lappend objects $pin
+    }
+  }
+  foreach object [concat {*}$objects] {
+    set slew [get_property $object slew_max]
+    if {$slew > $limit} {
+      dict set over [get_full_name $object] $slew
+    }
+  }
+  return $over
+}
+
+# Return the STA net of a pin or port name. A port's net is found through a pin on it.
+proc net_of {name} {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "the transition report names $name, which is neither a pin nor a port"
+    }
+    set iterm [lindex [[$bterm getNet] getITerms] 0]
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  }
+  return [get_nets -of_objects $pin]
+}
+
+# Return the nets with a data pin over a transition limit, as database nets by name.
+proc nets_over {limit} {
+  set nets {}
+  dict for {name slew} [data_pins_over $limit] {
+    set net [net_of $name]
+    set db_net [sta::sta_to_db_net $net]
+    if {$db_net eq "NULL" || $db_net eq ""} {
+      error "no database net at $name"
+    }
+    dict set nets [$db_net getName] [list $db_net $net]
+  }
+  return $nets
+}
+
+# Print and keep the figures that the stage is judged on, with the B0 hold uncertainty.
+proc b0_figures {label} {
+  foreach corner $::corners {
+    note [format "%s %s setup WNS %.1f ps, TNS %.1f ps, hold worst %.1f ps" $label [string toupper $corner] \
+      [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] [worst_slack -min -scene $corner]]
+  }
+  set data [data_pins_over $::data_slew_limit]
+  set clocks [clock_pins_over $::clock_slew_limit]
+  set worst_data [expr {[dict size $data] ? [tcl::mathfunc::max {*}[dict values $data]] : 0}]
+  set worst_clock [expr {[dict size $clocks] ? [tcl::mathfunc::max {*}[dict values $clocks]] : 0}]
+  note [format "%s SS data pins over %d ps %d (worst %.1f ps), clock pins over %d ps %d (worst %.1f ps)" $label \
+    $::data_slew_limit [dict size $data] $worst_data $::clock_slew_limit [dict size $clocks] $worst_clock]
+}
+b0_figures before
+
+# read the ECO's changes, which count against the same allowance
+set changes {}
+set moved {}
+set file [open $reports/eco_b0_changes.txt]
+foreach line [split [read $file] \n] {
+  if {$line eq ""} {
+    continue
+  }
+  if {![regexp {^(added|resized|clock|moved) (\S+)} $line -> kind name]} {
+    error "unparsed line in eco_b0_changes.txt: $line"
+  }
+  if {$kind eq "moved"} {
+    dict set moved $name 1
+  } else {
+    dict set changes $name $line
+  }
+}
+close $file
+set instances 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]] && ![$master isBlock]} {
+    incr instances
+  }
+}
+dict for {name line} $changes {
+  if {[string match "added *" $line]} {
+    incr instances -1
+  }
+}
+set change_allowance [expr {int(floor($change_limit * $instances))}]
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [$inst getMaster]
+}
+set origins [cell_origins]
+set pins_before [net_pins]
+
+# list the data nets with a pin over the limit at SS
+set nets [nets_over $mend_limit]
+note "[dict size $nets] data nets with a pin over $mend_limit ps at SS"
+
+# swap each such net's driver to SLVT
+# The flavors of a cell share their footprint, pins and metal, so the net keeps its wires. Flops and clock gates
+# belong to the frozen clock tree and keep their masters.
+set swapped 0
+dict for {name objects} $nets {
+  set db_net [lindex $objects 0]
+  foreach iterm [$db_net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master_name [[$inst getMaster] getName]
+    if {[regexp {^(DFF|SDF|ICG)} $master_name] || ![regexp {^(.*_ASAP7_75t_)(L|R)$} $master_name -> prefix]} {
+      continue
+    }
+    set master [[ord::get_db] findMaster ${prefix}SL]
+    if {$master eq "NULL" || ![$inst swapMaster $master]} {
+      error "cannot swap [$inst getName] to ${prefix}SL"
+    }
+    incr swapped
+  }
+}
+note "$swapped drivers swapped to SLVT"
+
+# Return the centre of an instance pin or a port, in database units.
+proc pin_centre {object} {
+  set box [$object getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# split the nets still over the limit at the middle between the driver and its loads
+set left [nets_over $mend_limit]
+set buffer_cell BUFx6f_ASAP7_75t_L
+set units [$block getDbUnitsPerMicron]
+if {[dict size $left]} {
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  dict for {layer adjustment} $routing_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -start_incremental
+  est::set_parasitics_src placement
+}
+dict for {name objects} $left {
+  lassign $objects db_net net
+  set driver {}
+  set loads {}
+  foreach iterm [$db_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend driver [pin_centre $iterm]
+    } else {
+      lappend loads [pin_centre $iterm]
+    }
+  }
+  foreach bterm [$db_net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      lappend driver [pin_centre $bterm]
+    } else {
+      lappend loads [pin_centre $bterm]
+    }
+  }
+  if {[llength $driver] != 1 || ![llength $loads]} {
+    error "net $name has [llength $driver] drivers and [llength $loads] loads"
+  }
+  set load_x 0
+  set load_y 0
+  foreach point $loads {
+    set load_x [expr {$load_x + [lindex $point 0]}]
+    set load_y [expr {$load_y + [lindex $point 1]}]
+  }
+  lassign [lindex $driver 0] driver_x driver_y
+  set x [expr {($driver_x + $load_x / [llength $loads]) / 2.0 / $units}]
+  set y [expr {($driver_y + $load_y / [llength $loads]) / 2.0 / $units}]
+  set before [llength [$block getInsts]]
+  insert_buffer -buffer_cell $buffer_cell -net $net -location [list $x $y] \
+    -buffer_name eco_b0_split -net_name eco_b0_split_net
+  if {[llength [$block getInsts]] != $before + 1} {
+    error "no buffer inserted on net $name"
+  }
+}
+note "[dict size $left] nets split with $buffer_cell"
+
+# Mend each endpoint under the hold margin at either corner with a delay cell at its pin, and return the count.
+proc mend_hold_endpoints {margin cell} {
+  set endpoints {}
+  foreach corner $::corners {
+    foreach path [find_timing_paths -path_delay min -scenes $corner -slack_max $margin -group_path_count 100000 \
+        -endpoint_path_count 1] {
+      set pin [get_property $path endpoint]
+      if {[$pin is_top_level_port]} {
+        note "Hold endpoint [get_full_name $pin] is a port and is left"
+        continue
+      }
+      dict set endpoints [get_full_name $pin] $pin
+    }
+  }
+  dict for {name pin} $endpoints {
+    insert_buffer -buffer_cell $cell -load_pins [list $pin] -buffer_name eco_b0_hold -net_name eco_b0_hold_net
+  }
+  return [dict size $endpoints]
+}
+
+# mend hold with scan_en free, if the swaps took it under the margin
+# Delay cells need a route, so they are added only when splits make one necessary.
+set hold_worst [expr {min([worst_slack -min -scene ss], [worst_slack -min -scene ff])}]
+if {$hold_worst < $eco_hold_margin && [dict size $left]} {
+  unset_dont_use HB*_ASAP7*
+  unset_case_analysis [get_ports scan_en]
+  foreach clock {core_clk reg_clk} {
+    set_input_delay {*}[at_mean_arrival $clock] -min 0 -add_delay [get_ports scan_en]
+  }
+  note "[mend_hold_endpoints $eco_hold_margin HB1xp67_ASAP7_75t_R] hold endpoints mended with HB1xp67_ASAP7_75t_R"
+  set_case_analysis 0 [get_ports scan_en]
+  set_dont_use HB*_ASAP7*
+} elseif {$hold_worst < $eco_hold_margin} {
+  note [format "hold worst %.1f ps after the swaps, under the %d ps margin" $hold_worst $eco_hold_margin]
+}
+b0_figures mended
+
+# count the changes of both passes against the A0 instances
+set new {}
+set swapped_insts {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name]} {
+    lappend new $inst
+    dict set changes $name "added $name [[$inst getMaster] getName]"
+  } elseif {[dict get $masters $name] ne [$inst getMaster]} {
+    lappend swapped_insts $inst
+    if {![dict exists $changes $name]} {
+      dict set changes $name "resized $name [[dict get $masters $name] getName] [[$inst getMaster] getName]"
+    } else {
+      dict set changes $name [lreplace [dict get $changes $name] end end [[$inst getMaster] getName]]
+    }
+  }
+}
+set changed 0
+dict for {name line} $changes {
+  if {[regexp {^(added|resized|clock) } $line]} {
+    incr changed
+  }
+}
+note [format "cells: %d added and %d swapped here, %d of %d instances changed by both passes (%.2f%%, %d allowed)" \
+  [llength $new] [llength $swapped_insts] $changed $instances [expr {100.0 * $changed / $instances}] $change_allowance]
+if {$changed > $change_allowance} {
+  write_summary
+  error "the two passes change $changed cells, over the allowance of $change_allowance"
+}
+
+# legalize the new cells, list every change of both passes, and route again if a net was split
+if {[llength $new]} {
+  legalize_only $new
+}
+set moved_here 0
+dict for {name origin} $origins {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [$inst getOrigin] ne $origin} {
+    incr moved_here
+    if {![dict exists $changes $name] || ![string match "added *" [dict get $changes $name]]} {
+      dict set moved $name 1
+    }
+  }
+}
+note "$moved_here cells moved by legalization"
+set file [open $reports/${stage}_changes.txt w]
+foreach line [dict values $changes] {
+  puts $file $line
+}
+foreach name [dict keys $moved] {
+  puts $file "moved $name"
+}
+close $file
+if {[dict size $left]} {
+  note "[destroy_changed_wires $pins_before $origins $new] nets rerouted"
+  global_route -end_incremental -resistance_aware -congestion_report_file $reports/${stage}_congestion.rpt
+
+  # stop before the detailed route when asked, for a trial of the pass
+  if {[info exists ::env(CLUSTER_B0_STOP_BEFORE_ROUTE)] && $::env(CLUSTER_B0_STOP_BEFORE_ROUTE)} {
+    note "runtime [expr {[clock seconds] - $start_time}] s, stopped before the detailed route"
+    write_summary
+    write_db $build/${stage}_unrouted.odb
+    puts "Saved $build/${stage}_unrouted.odb"
+    exit
+  }
+  route_again
+} else {
+  note "no net split, so the ECO's wires stand"
+  note "runtime [expr {[clock seconds] - $start_time}] s"
+  write_summary
+  write_db $build/$stage.odb
+  puts "Saved $build/$stage.odb"
+}
