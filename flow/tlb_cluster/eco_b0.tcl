@@ -1,19 +1,16 @@
 # Cluster top B0 hold and transition ECO
 
 set start_time [clock seconds]
+source [file join [file dirname [info script]] eco_b0_procs.tcl]
 
 # The B0 stages run with CLUSTER_BUILD set to the B0 folder, so that the A0 fill, extraction and report scripts
 # write there. CLUSTER_B0_START names the routed A0 database relative to that folder, and its SPEF has the same name.
 set input $::env(CLUSTER_B0_START)
 
 # stop on a missing input
-foreach file [list $::env(CLUSTER_BUILD)/$input.odb $::env(CLUSTER_BUILD)/$input.spef \
-    $::env(SLICE_VIEWS)/tlb_slice_ss.lib $::env(SLICE_VIEWS)/tlb_slice_ff.lib $::env(SLICE_VIEWS)/tlb_slice.lef \
-    $::env(SLICE_VIEWS)/SOURCE $::env(PROJECT_ROOT)/constraints/tlb_cluster_b0.func.sdc] {
-  if {![file isfile $file] || [file size $file] == 0} {
-    error "ECO input $file is missing or empty"
-  }
-}
+check_inputs [list $::env(CLUSTER_BUILD)/$input.odb $::env(CLUSTER_BUILD)/$input.spef \
+  $::env(SLICE_VIEWS)/tlb_slice_ss.lib $::env(SLICE_VIEWS)/tlb_slice_ff.lib $::env(SLICE_VIEWS)/tlb_slice.lef \
+  $::env(SLICE_VIEWS)/SOURCE $::env(PROJECT_ROOT)/constraints/tlb_cluster_b0.func.sdc]
 
 set corners {ss ff}
 set ::clock_tree_built 1
@@ -31,15 +28,7 @@ note "ECO on $build/$input.odb with the slice views of [string trim [read $file]
 close $file
 
 # apply the B0 hold uncertainty
-# open.tcl reads the A0 constraints, which the B0 files source before they raise the hold uncertainty. That value
-# is taken from the functional B0 file and set here on top of the A0 constraints.
-set file [open $root/constraints/tlb_cluster_b0.func.sdc]
-set b0_constraints [read $file]
-close $file
-if {![regexp {set_clock_uncertainty -hold ([0-9.]+) \[all_clocks\]} $b0_constraints -> hold_uncertainty]} {
-  error "no hold uncertainty for all clocks in constraints/tlb_cluster_b0.func.sdc"
-}
-set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
+apply_b0_hold_uncertainty
 
 # compare the B0 slice abstract with the slice master in the database
 # The database holds the A0 slice's abstract. The B0 slice keeps its outline and pins, and the ECO routes to the
@@ -104,69 +93,10 @@ if {$held_size ne $b0_size || $held_shapes ne $b0_shapes} {
 }
 note "B0 slice abstract: $b0_size um, [llength $b0_shapes] pin shapes, as in the database"
 
-# B0 limits, and the repair targets below them that leave room for the route of the new wires
-set data_slew_limit 90
-set clock_slew_limit 70
+# repair targets below the B0 limits, which leave room for the route of the new wires
 set data_slew_repair 85
 set clock_slew_repair 67
-set eco_hold_margin 4
 set eco_setup_margin 10
-set change_limit 0.03
-
-# Return the clock pins and ports over a transition limit at SS, as slews by name. OpenSTA's checker applies no
-# -clock_path limit, so the clock pins are measured one by one.
-proc clock_pins_over {limit} {
-  set over {}
-  set objects [lmap clock [all_clocks] {get_property $clock sources}]
-  foreach pin [get_pins -hierarchical *] {
-    if {[sta::is_clock $pin]} {
-      lappend objects $pin
-    }
-  }
-  foreach object [concat {*}$objects] {
-    set slew [get_property $object slew_max]
-    if {$slew > $limit} {
-      dict set over [get_full_name $object] $slew
-    }
-  }
-  return $over
-}
-
-# Return the data pins and ports over a transition limit at SS, as slews by name.
-proc data_pins_over {limit} {
-  set_max_transition $limit [current_design]
-  sta::redirect_string_begin
-  report_check_types -max_slew -violators -scenes ss -digits 2
-  set log [sta::redirect_string_end]
-  set_max_transition $::data_slew_limit [current_design]
-  set over {}
-  foreach line [split $log \n] {
-    if {[regexp {^\s*$|^max slew|^Pin\s+Limit|^-+$} $line]} {
-      continue
-    }
-    if {![regexp {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)$} $line -> name slew]} {
-      error "unparsed line in the transition report: $line"
-    }
-    if {![dict exists $::clock_pin_names $name]} {
-      dict set over $name $slew
-    }
-  }
-  return $over
-}
-
-# Return the STA net of a pin or port name. A port's net is found through a pin on it.
-proc net_of {name} {
-  set pin [get_pins -quiet $name]
-  if {$pin eq ""} {
-    set bterm [[ord::get_db_block] findBTerm $name]
-    if {$bterm eq "NULL"} {
-      error "the transition report names $name, which is neither a pin nor a port"
-    }
-    set iterm [lindex [[$bterm getNet] getITerms] 0]
-    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-  }
-  return [get_nets -of_objects $pin]
-}
 
 # Return the nets of the data pins over a transition limit, as {net name, STA net, worst slew}, worst first.
 proc data_nets_over {limit} {
@@ -185,37 +115,7 @@ proc data_nets_over {limit} {
   return [lsort -real -decreasing -index 2 $found]
 }
 
-# Print and keep the figures that the ECO is judged on, with the B0 hold uncertainty.
-proc b0_figures {label} {
-  foreach corner $::corners {
-    note [format "%s %s setup WNS %.1f ps, TNS %.1f ps, hold worst %.1f ps" $label [string toupper $corner] \
-      [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] [worst_slack -min -scene $corner]]
-  }
-  set data [data_pins_over $::data_slew_limit]
-  set nets {}
-  foreach name [dict keys $data] {
-    dict set nets [get_full_name [net_of $name]] 1
-  }
-  set clocks [clock_pins_over $::clock_slew_limit]
-  set worst_data [expr {[dict size $data] ? [tcl::mathfunc::max {*}[dict values $data]] : 0}]
-  set worst_clock [expr {[dict size $clocks] ? [tcl::mathfunc::max {*}[dict values $clocks]] : 0}]
-  note [format "%s SS data pins over %d ps %d on %d nets (worst %.1f ps), clock pins over %d ps %d (worst %.1f ps)" \
-    $label $::data_slew_limit [dict size $data] [dict size $nets] $worst_data $::clock_slew_limit \
-    [dict size $clocks] $worst_clock]
-}
-
-# name every clock pin once, so that the data counts leave them out
-set clock_pin_names {}
-foreach pin [get_pins -hierarchical *] {
-  if {[sta::is_clock $pin]} {
-    dict set clock_pin_names [get_full_name $pin] 1
-  }
-}
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    dict set clock_pin_names [get_full_name $source] 1
-  }
-}
+# report the A0 figures
 b0_figures before
 
 # take the fill out and note every cell's master and place
@@ -478,30 +378,6 @@ foreach inst [$block getInsts] {
 note "$put_back buffers that repair widened beyond their place put back"
 b0_figures buffered
 
-# Mend each endpoint under the hold margin at either corner with a delay cell at its pin, and return the count. An
-# endpoint whose setup slack at SS is under the floor is left, because the delay cell would take it.
-proc mend_hold_endpoints {margin cell setup_floor} {
-  set endpoints {}
-  foreach corner $::corners {
-    foreach path [find_timing_paths -path_delay min -scenes $corner -slack_max $margin -group_path_count 100000 \
-        -endpoint_path_count 1] {
-      set pin [get_property $path endpoint]
-      set name [get_full_name $pin]
-      if {[$pin is_top_level_port]} {
-        note "Hold endpoint $name is a port and is left"
-      } elseif {[get_property $pin slack_max] < $setup_floor} {
-        note [format "Hold endpoint %s is left, its setup slack at %.1f ps" $name [get_property $pin slack_max]]
-      } else {
-        dict set endpoints $name $pin
-      }
-    }
-  }
-  dict for {name pin} $endpoints {
-    insert_buffer -buffer_cell $cell -load_pins [list $pin] -buffer_name eco_b0_hold -net_name eco_b0_hold_net
-  }
-  return [dict size $endpoints]
-}
-
 # repair hold from the timing reports
 # Each endpoint that the report gives under the margin at SS or FF gets a delay cell at its pin, and the report is
 # taken again. scan_en is left free, so that the shift paths are mended with the functional ones. The resets'
@@ -619,12 +495,6 @@ global_route -end_incremental -resistance_aware -congestion_report_file $reports
 note "incremental global route: [expr {[clock seconds] - $route_start}] s"
 
 # stop before the detailed route when asked, for a trial of the repair
-if {[info exists ::env(CLUSTER_B0_STOP_BEFORE_ROUTE)] && $::env(CLUSTER_B0_STOP_BEFORE_ROUTE)} {
-  note "runtime [expr {[clock seconds] - $start_time}] s, stopped before the detailed route"
-  write_summary
-  write_db $build/${stage}_unrouted.odb
-  puts "Saved $build/${stage}_unrouted.odb"
-  exit
-}
+stop_before_route
 
 route_again

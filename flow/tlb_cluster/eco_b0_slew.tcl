@@ -1,15 +1,12 @@
 # Cluster top B0 transition pass on the routed ECO
 
 set start_time [clock seconds]
+source [file join [file dirname [info script]] eco_b0_procs.tcl]
 
 # stop on a missing input
-foreach file [list $::env(CLUSTER_BUILD)/eco_b0.odb $::env(CLUSTER_BUILD)/eco_b0.spef \
-    $::env(CLUSTER_BUILD)/reports/eco_b0_changes.txt $::env(SLICE_VIEWS)/tlb_slice_ss.lib \
-    $::env(SLICE_VIEWS)/tlb_slice_ff.lib $::env(PROJECT_ROOT)/constraints/tlb_cluster_b0.func.sdc] {
-  if {![file isfile $file] || [file size $file] == 0} {
-    error "ECO input $file is missing or empty"
-  }
-}
+check_inputs [list $::env(CLUSTER_BUILD)/eco_b0.odb $::env(CLUSTER_BUILD)/eco_b0.spef \
+  $::env(CLUSTER_BUILD)/reports/eco_b0_changes.txt $::env(SLICE_VIEWS)/tlb_slice_ss.lib \
+  $::env(SLICE_VIEWS)/tlb_slice_ff.lib $::env(PROJECT_ROOT)/constraints/tlb_cluster_b0.func.sdc]
 
 set corners {ss ff}
 set input eco_b0
@@ -24,85 +21,12 @@ set summary {}
 source [file join [file dirname [info script]] eco_procs.tcl]
 
 # apply the B0 hold uncertainty on top of the A0 constraints, as the ECO does
-set file [open $root/constraints/tlb_cluster_b0.func.sdc]
-set b0_constraints [read $file]
-close $file
-if {![regexp {set_clock_uncertainty -hold ([0-9.]+) \[all_clocks\]} $b0_constraints -> hold_uncertainty]} {
-  error "no hold uncertainty for all clocks in constraints/tlb_cluster_b0.func.sdc"
-}
-set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
+apply_b0_hold_uncertainty
 
-# B0 limits, and the transition above which a net is mended
+# transition above which a net is mended
 # The ECO repaired to 85 ps on the placement estimate of its new wires. On the extracted route a net is mended
 # from 87 ps, which leaves room for the scatter of a second route.
-set data_slew_limit 90
-set clock_slew_limit 70
 set mend_limit 87
-set eco_hold_margin 4
-set change_limit 0.03
-
-# Return the data pins and ports over a transition limit at SS, as slews by name. Clock pins and the clocks'
-# ports are left out.
-set clock_ports {}
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    dict set clock_ports [get_full_name $source] 1
-  }
-}
-proc data_pins_over {limit} {
-  set_max_transition $limit [current_design]
-  sta::redirect_string_begin
-  report_check_types -max_slew -violators -scenes ss -digits 2
-  set log [sta::redirect_string_end]
-  set_max_transition $::data_slew_limit [current_design]
-  set over {}
-  foreach line [split $log \n] {
-    if {[regexp {^\s*$|^max slew|^Pin\s+Limit|^-+$} $line]} {
-      continue
-    }
-    if {![regexp {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)$} $line -> name slew]} {
-      error "unparsed line in the transition report: $line"
-    }
-    set object [get_pins -quiet $name]
-    if {$object eq "" ? ![dict exists $::clock_ports $name] : ![sta::is_clock $object]} {
-      dict set over $name $slew
-    }
-  }
-  return $over
-}
-
-# Return the clock pins and ports over a transition limit at SS, as slews by name, each measured, because
-# OpenSTA's checker applies no -clock_path limit.
-proc clock_pins_over {limit} {
-  set over {}
-  set objects [lmap clock [all_clocks] {get_property $clock sources}]
-  foreach pin [get_pins -hierarchical *] {
-    if {[sta::is_clock $pin]} {
-      lappend objects $pin
-    }
-  }
-  foreach object [concat {*}$objects] {
-    set slew [get_property $object slew_max]
-    if {$slew > $limit} {
-      dict set over [get_full_name $object] $slew
-    }
-  }
-  return $over
-}
-
-# Return the STA net of a pin or port name. A port's net is found through a pin on it.
-proc net_of {name} {
-  set pin [get_pins -quiet $name]
-  if {$pin eq ""} {
-    set bterm [[ord::get_db_block] findBTerm $name]
-    if {$bterm eq "NULL"} {
-      error "the transition report names $name, which is neither a pin nor a port"
-    }
-    set iterm [lindex [[$bterm getNet] getITerms] 0]
-    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-  }
-  return [get_nets -of_objects $pin]
-}
 
 # Return the nets with a data pin over a transition limit, as database nets by name.
 proc nets_over {limit} {
@@ -118,19 +42,7 @@ proc nets_over {limit} {
   return $nets
 }
 
-# Print and keep the figures that the stage is judged on, with the B0 hold uncertainty.
-proc b0_figures {label} {
-  foreach corner $::corners {
-    note [format "%s %s setup WNS %.1f ps, TNS %.1f ps, hold worst %.1f ps" $label [string toupper $corner] \
-      [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] [worst_slack -min -scene $corner]]
-  }
-  set data [data_pins_over $::data_slew_limit]
-  set clocks [clock_pins_over $::clock_slew_limit]
-  set worst_data [expr {[dict size $data] ? [tcl::mathfunc::max {*}[dict values $data]] : 0}]
-  set worst_clock [expr {[dict size $clocks] ? [tcl::mathfunc::max {*}[dict values $clocks]] : 0}]
-  note [format "%s SS data pins over %d ps %d (worst %.1f ps), clock pins over %d ps %d (worst %.1f ps)" $label \
-    $::data_slew_limit [dict size $data] $worst_data $::clock_slew_limit [dict size $clocks] $worst_clock]
-}
+# report the figures of the routed ECO
 b0_figures before
 
 # read the ECO's changes, which count against the same allowance
@@ -256,26 +168,6 @@ dict for {name objects} $left {
 }
 note "[dict size $left] nets split with $buffer_cell"
 
-# Mend each endpoint under the hold margin at either corner with a delay cell at its pin, and return the count.
-proc mend_hold_endpoints {margin cell} {
-  set endpoints {}
-  foreach corner $::corners {
-    foreach path [find_timing_paths -path_delay min -scenes $corner -slack_max $margin -group_path_count 100000 \
-        -endpoint_path_count 1] {
-      set pin [get_property $path endpoint]
-      if {[$pin is_top_level_port]} {
-        note "Hold endpoint [get_full_name $pin] is a port and is left"
-        continue
-      }
-      dict set endpoints [get_full_name $pin] $pin
-    }
-  }
-  dict for {name pin} $endpoints {
-    insert_buffer -buffer_cell $cell -load_pins [list $pin] -buffer_name eco_b0_hold -net_name eco_b0_hold_net
-  }
-  return [dict size $endpoints]
-}
-
 # mend hold with scan_en free, if the swaps took it under the margin
 # Delay cells need a route, so they are added only when splits make one necessary.
 set hold_worst [expr {min([worst_slack -min -scene ss], [worst_slack -min -scene ff])}]
@@ -351,13 +243,7 @@ if {[dict size $left]} {
   global_route -end_incremental -resistance_aware -congestion_report_file $reports/${stage}_congestion.rpt
 
   # stop before the detailed route when asked, for a trial of the pass
-  if {[info exists ::env(CLUSTER_B0_STOP_BEFORE_ROUTE)] && $::env(CLUSTER_B0_STOP_BEFORE_ROUTE)} {
-    note "runtime [expr {[clock seconds] - $start_time}] s, stopped before the detailed route"
-    write_summary
-    write_db $build/${stage}_unrouted.odb
-    puts "Saved $build/${stage}_unrouted.odb"
-    exit
-  }
+  stop_before_route
   route_again
 } else {
   note "no net split, so the ECO's wires stand"
