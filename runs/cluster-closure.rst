@@ -351,3 +351,40 @@ slack passed but for its stale pending row, and the rest passed (lvs, grid, plac
 drc, ir, clocks, constrained, exceptions, sdc, routing, levels and goals did not run on this build. The one pin's
 driver, a BUFx3 in LVT, reads 113.7 ps in SLVT on the same wires, and a threshold swap needs no new route. The next
 build splits from about 100 ps and swaps the drivers of what the route leaves over 120 ps.
+
+Rebuild from an empty build folder, with the threshold-swap stage
+-----------------------------------------------------------------
+
+The machine's build folder was empty, so both levels were rebuilt from the committed files: the slice with ``make
+slice-gds slice-abstract`` (1 hour 33 minutes) and the top with ``make cluster-gds`` at commit a905790 (3 hours 38
+minutes). The slice's route differed a little from the build of f651df9 (``slice-route.rst``), so the slice's
+views and every top stage differ too. The
+top's flow is that of b0e5f70 with the ECO and transition stages of 103c9c5, and one new stage.
+
+The new stage, ``5_6_vt`` (``flow/tlb_cluster/eco_vt.tcl``), runs on the extracted transition stage and changes no
+wire. It swaps to SLVT the driver of every data pin over 110 ps at SS, because on the last build the transition
+stage's route had pushed one pin to 123.3 ps whose driver reads 113.7 ps in SLVT on the same wires. It also holds
+every top path into a slice pin to 12 ps plus 0.4 ps for each ps of transition at that pin, by swapping the cells
+on its worst path to SLVT, because flat timing read paths into the slices about 10 ps worse than the top does. Part
+of that gap was traced on the routed slice: the views' input checks are scalars that ``write_timing_model`` measures
+at an ideal input transition, and ``miss_grant`` loses 15.1 ps of setup slack at 40 ps and 26.3 ps at 80 ps (SS,
+derated). The grant pins of this build carry only about 11 to 17 ps, so most of the gap is still not explained.
+
+================================ ============== ============== ============== ==============
+Figure (extracted, SS unless     Routed         ECO, routed    Slew stage,    Swap stage and
+noted)                                          from guides    routed         final
+================================ ============== ============== ============== ==============
+Setup WNS                        +11.5 ps       +25.5 ps       +22.8 ps       +22.8 ps
+Hold worst at SS / FF            +45.2 / +19.8  +45.0 / +19.4  +46.6 / +20.4  +46.6 / +20.4
+Data pins over 120 ps            96             11             0              0
+Data pins over 90 ps             1,914          1,441          1,422          1,419
+Detailed route (12 threads)      51 minutes     58 minutes     65 minutes     none
+Markers after the first pass     8,755          10,719         12,333
+Markers after the route          0              0              0
+================================ ============== ============== ============== ==============
+
+The ECO inserted 179 cells, resized 26, swapped 71 and removed 22 hold buffers (0.38% of 71,893 instances), the
+transition stage split 34 nets (47 pins), and the swap stage swapped 6 drivers and found no slice path under its
+margin. The routed top's paths are a crossbar request at +22.8 ps and a grant at +24.3 ps. The clock pin counts in
+these reports are not measurements: ``report_figures`` sets a ``-clock_path`` limit that the timer does not apply
+(``eco-b0.rst``). The top's sign-off has not been run on this build.

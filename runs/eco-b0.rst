@@ -8,81 +8,137 @@ resize at most 3% of that level's instances.
 Slice
 -----
 
-``flow/tlb_slice/eco_b0.tcl`` runs on ``build/tlb_slice/6_final.odb`` (the build of commit f651df9) with its
-extracted SPEF read for SS and FF, and with ``constraints/tlb_slice_b0.func.sdc``, which sources the A0 constraints
-and sets the hold uncertainty to 10 ps and the transition limit to 90 ps. You run it with ``make slice-b0``, which
-also streams the GDS, writes the timing views and runs ``make slice-b0-check``. The check counts the data pins over
-90 ps and the clock pins over 70 ps at SS and the hold endpoints with negative B0 slack, in both modes, and fails
-unless every count is 0. On the A0 database it fails as it should::
+``flow/tlb_slice/eco_b0.tcl`` runs on ``build/tlb_slice/6_final.odb`` with its extracted SPEF read for SS and FF,
+and with ``constraints/tlb_slice_b0.func.sdc``, which sources the A0 constraints and sets the hold uncertainty to 10
+ps and the transition limit to 90 ps. You run it with ``make slice-b0``, which also streams the GDS, writes the
+timing views and runs ``make slice-b0-check``. The check counts the data pins over 90 ps and the clock pins over 70
+ps at SS and the hold endpoints with negative B0 slack, in both modes, and fails unless every count is 0. On the A0
+database of the build of commit f651df9 it failed as it should::
 
     slice-b0-check: data_pins_over_90ps_ss 109
     slice-b0-check: clock_pins_over_70ps_ss 10
     slice-b0-check: hold_under_5ps_endpoints 1
     slice-b0-check: FAIL
 
+The figures below are from the slice rebuilt from a clean build folder at commit 98b4bd5 (``make slice-gds
+slice-abstract``), whose routed A0 database differs a little from that of f651df9: setup +10.3 ps at SS, hold +22.3
+ps at SS and +9.8 ps at FF with the A0 uncertainty.
+
 Cause
 ~~~~~
 
-The ten clock pins over 70 ps hang on two leaf nets. ``clknet_leaf_44_core_clk`` reaches the clock of a tag SRAM
-58 um from its buffer (82.8 ps there), and ``clknet_leaf_5_core_clk_regs`` drives 26 flops and a data SRAM (74.7 ps).
-The wires set most of these transitions. On the routed wires a BUFx24 in place of the BUFx12 brings the first net
-only to 73.7 ps, while a BUFx16f brings the second to 64.6 ps. The 109 data pins sit on 72 nets that the A0 repair
-left between 90 and 100.4 ps. The one hold miss at FF is the clock enable of a data SRAM
-(``u_l2_bank.g_data[0].u_data.u_ram/ce_in``, -1.2 ps with the B0 uncertainty).
+The clock pins over 70 ps hang on leaf nets whose wires set most of their transition.
+``clknet_leaf_44_core_clk`` reaches the clock of a tag SRAM 58 um from its buffer. On the routed wires a BUFx24 in
+place of the BUFx12 brings it to 73.7 ps, and no larger buffer exists. The 109 data pins sit on nets that the A0
+repair left between 90 and 100.4 ps.
 
 Fix
 ~~~
 
-The two leaf buffers are resized at their own origins, in their own threshold voltage, and one plain logic cell
-beside each steps aside in legalization (``_40223_`` and ``_41522_``). Clock nets that the ECO touches are routed
-again on M5 and M6, whose resistance is lower than M4's. Design repair then buffers the data nets to 86 ps, and a
-start cell that repair makes too wide for its place is put back and held, so that no other start cell moves. Hold
-is repaired to 4 ps of B0 slack at SS and FF, and one VT swap brought setup back over 5 ps after the clock buffers
-had taken 5.8 ps of it::
+The leaf buffer is resized at its own origin, in its own threshold voltage, and the plain logic cell beside it
+(``_41522_``) steps aside in legalization. Clock nets that the ECO touches are routed again on M5 and M6, whose
+resistance is lower than M4's. Design repair then buffers the data nets to 86 ps, and a start cell that repair
+makes too wide for its place is put back and held, so that no other start cell moves. Hold is repaired to 4 ps of
+B0 slack at SS and FF. The detailed route takes every signal wire off and routes the slice again from the guides,
+since an incremental route left 3,119 markers after its first pass and 2,048 after its second on the build of
+f651df9::
 
     Clock buffer clkbuf_leaf_44_core_clk resized from BUFx12_ASAP7_75t_L to BUFx24_ASAP7_75t_L, worst load 73.7 ps on the routed wires, _41522_ step aside
-    [INFO RSZ-0038] Inserted 86 buffers in 72 nets.
-    [INFO RSZ-0032] Inserted 2 hold buffers.
-    cells: 90 added, 8 resized (2 clock buffers), 0 removed, 98 of 38130 instances (0.26%)
-    2 start cells moved by legalization: _40223_ _41522_
-    186 nets rerouted
+    [INFO RSZ-0038] Inserted 87 buffers in 71 nets.
+    [INFO RSZ-0038] Inserted 2 buffers in 3 nets.
+    [INFO RSZ-0032] Inserted 1 hold buffers.
+    cells: 90 added, 5 resized (1 clock buffers), 0 removed, 95 of 38121 instances (0.25%)
+    1 start cells moved by legalization: _41522_
+    detailed route: 10079 s
+    markers after the detailed route: 0
+
+The route took 168 minutes on three threads (6,930, 1,050, 701, 12, 1, 1 and 0 markers after its passes).
 
 Results
 ~~~~~~~
 
-The table gives the A0 database against the B0 constraints, and the ECO's own figures before its route. Timing is
-from OpenSTA in the ECO's session, func mode, on the A0 SPEF. New nets have wire-load estimates there, so the
-second column is an estimate. Shift mode has the same hold figures as func on the A0 database (``b0_margin``), and
-setup slack of 6.50 ns at SS (A0 sign-off).
+The A0 column is the ECO's own reading of the A0 database with the B0 constraints. The routed column is
+``make slice-b0-check`` (``scripts/b0_margin.tcl``, A0 constraints, so its hold figures carry 5 ps of uncertainty,
+5 ps more slack than B0's) and the sign-off run on the extracted B0 database.
 
 ==============================================  ==========================  ============================
-Figure                                          A0 database, B0 limits      After the ECO, before route
+Figure                                          A0 database, B0 limits      B0, routed and extracted
 ==============================================  ==========================  ============================
-Setup WNS / TNS at SS                           +10.3 ps / 0                +5.8 ps / 0
-Setup WNS / TNS at FF                           +126.7 ps / 0               +127.7 ps / 0
-Hold worst at SS (endpoints under 0)            +15.9 ps (0)                +14.7 ps (0)
-Hold worst at FF (endpoints under 0)            -1.2 ps (1)                 +4.2 ps (0)
-Data pins over 90 ps at SS (worst)              109 (100.4 ps)              2
-Clock pins over 70 ps at SS (worst)             10 (82.8 ps)                1 (73.7 ps on the old wires)
-Cells added / resized (3% allows 1,143)         0 / 0                       90 / 8 (0.26%)
+Setup WNS / TNS at SS                           +10.3 ps / 0                sign-off slack passes
+Setup WNS at FF                                 +126.0 ps                   sign-off slack passes
+Hold worst at SS, B0 uncertainty                +17.3 ps                    +16.4 ps (21.4 less 5)
+Hold worst at FF, B0 uncertainty                +4.8 ps                     +4.9 ps (9.9 less 5)
+Data pins over 90 ps at SS (worst)              109                         0
+Clock pins over 70 ps at SS (worst)             4                           1 (73.7 ps)
+Cells added / resized (3% allows 1,143)         0 / 0                       90 / 5 (0.25%)
 ==============================================  ==========================  ============================
+
+``make slice-b0-check`` fails on the one clock pin::
+
+    clock_pins_over_70ps_ss             1  worst 73.7 ps, both modes
+    verdict PASS, within 3% of instances
+      u_l2_bank.g_tag[3].u_tag.u_ram/clk                              73.7 ps
+    slice-b0-check: FAIL
+
+The sign-off run (``signoff run signoff/tlb_slice_b0.toml -j 3``) passed equiv, lvs, placement, grid, electrical,
+parasitics, corners, slack, crossings, exceptions, clocks, constrained and sdc, and failed frozen only because its
+``except`` still named the second clock buffer and cell of the earlier run, which this build did not change::
+
+    FAIL  frozen       7 of 8 items passed, 166 s
+            fail listed: 2 frozen.except names that match no change: clkbuf_leaf_5_core_clk_regs, _40223_
+
+``except`` now names the one buffer and the one cell. The whole run has not been repeated with it.
 
 What failed or was not checked
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-There are no routed B0 figures yet. The ECO's first detailed route was incremental. It worked over every tile
-although only 186 nets had lost their wires, and on three threads its first pass took 41 minutes and left 3,119
-markers (872 M1 spacing, 1,177 M2 spacing, 305 M3 shorts), its second 2,048. The same kind of route stalled on the
-top, where a route of the whole block from the guides then finished (``cluster-closure.rst``). The script now takes
-every signal wire off and routes the slice again from the guides, as the A0 route stage does (60 minutes on eight
-threads there). Its first run of that route, on three threads, had not finished when this record was written. So
-no extracted SPEF, GDS, views, ``make slice-b0-check`` or sign-off run (``signoff/tlb_slice_b0.toml``) exists for
-B0, ``flow/slice_b0.mk`` is not yet part of ``make``, and the following remain open:
+- The tag SRAM's clock pin at 73.7 ps. No larger driver exists, and the tree's topology is frozen. A route of the
+  leaf along the SRAM column, a wider wire rule for that net, or a second leaf buffer in A0 are the remaining
+  means; none has been tried.
+- The command's clock transition bar is at the typical corner, so the 70 ps at SS stands on the project's script
+  alone.
+- Hold at TT was not read.
 
-- Whether the one clock pin over 70 ps (the tag SRAM on ``clknet_leaf_44_core_clk``) meets it on M5 and M6. If it
-  doesn't, no driver size is left, and the net needs a wider rule or a route that follows the SRAM column.
-- The 2 data pins still over 90 ps after design repair, which were not traced.
-- Whether the frozen check prints the two resized clock buffers and the two cells that stepped aside under the
-  instance names that ``except`` in ``[frozen]`` gives them.
-- Whether fill removed and placed again counts in ``cells_added`` or in the placement check.
-- Equivalence against the A0 netlist, and setup and hold at TT.
+Top
+---
+
+``flow/tlb_cluster/eco_b0.tcl`` runs on the routed A0 top (``build/tlb_cluster/6_final.odb``) on the B0 slice's
+views, with ``constraints/tlb_cluster_b0.func.sdc`` (the A0 constraints with 10 ps of hold uncertainty on every
+clock and a 90 ps transition limit). It takes the fill out, resizes clock buffers in place, gives each data net over
+85 ps one driver resized in place where it fits its row gap, buffers the nets still over with ``repair_design``
+(only buffers allowed), puts delay cells at failing hold endpoints from the timing report, swaps thresholds for
+setup, legalizes the new cells only and routes the whole top again from the guides. A second stage,
+``eco_b0_slew.tcl``, works on the extracted route: it swaps the drivers of nets over 87 ps to SLVT and splits those
+still over, and routes again only when it split a net. ``make cluster-b0`` runs both, fill, extraction, the GDS
+with the B0 slice and ``make cluster-b0-check``.
+
+It has not run on the routed A0 top yet. Its front half (up to the incremental global route, with
+``CLUSTER_B0_STOP_BEFORE_ROUTE=1``, 2 threads, 197 s, 8.2 GB) ran on a copy of the extracted A0 ``5_3_swap``
+database of the current build, before the A0 ECO stages, on the A0 slice's views. New and changed nets have
+placement estimates there (``est::set_parasitics_src placement``), the rest their extracted wires.
+
+==============================================  ==========================  ============================
+Figure (func)                                   A0 5_3_swap, B0 limits      After the front half
+==============================================  ==========================  ============================
+Setup WNS / TNS at SS                           +11.5 ps / 0                +12.3 ps / 0
+Hold worst at SS / FF, B0 uncertainty           +40.2 / +14.8 ps            +40.2 / +14.8 ps
+Data pins over 90 ps at SS                      1,914 on 895 nets           2 on 2 nets (109.5 ps)
+Clock pins over 70 ps at SS                     2 (85.4 ps)                 2
+Cells added / resized (3% allows 1,622)         0 / 0                       504 / 929 (2.65%)
+==============================================  ==========================  ============================
+
+The two clock pins over 70 ps are the ``core_clk`` port and the spine's first buffer (``slice_clock_buffer_0/A``,
+85.4 ps). The SDC's BUFx2 driving cell drives 68 um of wire to that buffer, and every size of the buffer in place
+left it at 81.5 ps or more, so the ECO reports the net and leaves it. A buffer at the clock pin in A0, or a driving
+cell that the chip's clock source really gives, are the means left. The 3% allowance counts standard cells without
+fill, taps and slices (54,093 on the A0 database read).
+
+The A0 ECO stages (``eco.tcl``, ``eco_slew.tcl``) run ``repair_design`` after ``read_spef`` without a parasitics
+source. OpenROAD then falls back to wire-load models (EST-0027), of which the platform has none, and a new or
+changed net reads no wire. A split net on the slice read 0.00 fF of wire this way and 6.34 fF with a source set.
+This explains why the A0 ECO's new nets came out of the route slower than its estimate. The B0 stages set the
+source; the A0 stages do not yet, since the change reroutes the A0 top.
+
+The A0 stages' clock count (``report_figures`` in ``eco_procs.tcl``) sets a ``-clock_path`` transition limit that
+the timer does not apply, so its "clock pins over 70 ps 0" is no measurement. ``scripts/b0_margin.tcl`` and the B0
+stages measure each clock pin.

@@ -290,3 +290,27 @@ The one failing path is the grant from ``u_bank_arbiter7/miss_grant[6]`` to ``u_
 top's own worst path, which the top alone reads at +10.1 ps. Paths into the slices still read about 10 ps worse
 flat than at the top on the slice's views, which now carry the derates' share of each input check. The remaining
 gap was not traced in this run. The miss stands in signoff/pending under ``flat-timing/func/SS``.
+
+Routed run on the slice and top rebuilt at commit a905790
+---------------------------------------------------------
+
+Both levels were rebuilt from an empty build folder, the top with the new threshold-swap stage that holds paths
+into the slices to a margin (``cluster-closure.rst``). ``make flat-timing`` ran on the top's final database with no
+top sign-off report, so the ``*_top_alone_ps`` fields read ``none``; the top alone is taken from the flow's final
+report (``reports/6_summary.txt``).
+
+========== ========== ============ ============ ============ ============ ============ =======================
+Mode       Corner     Setup WNS    Hold WNS     Into slices  Out of       Top alone    Outcome
+                                                             slices
+========== ========== ============ ============ ============ ============ ============ =======================
+func       SS         +19.6 ps     +23.6 ps     setup +22.9  setup +19.6  setup +22.8  PASS
+func       FF         +288.1 ps    +9.8 ps      hold >= 10.6 hold +13.6   hold +20.4   PASS
+shift      SS         +1,071.6 ps  +23.6 ps     --           --           --           PASS
+shift      FF         +1,162.2 ps  +9.8 ps      hold >= 10.6 hold +13.6   --           PASS
+========== ========== ============ ============ ============ ============ ============ =======================
+
+Flat timing now reads the worst path into the slices at +22.9 ps, and the top alone reads its worst grant at +24.3
+ps. The two worst figures are 1.4 ps apart on this build, where they were about 10 ps apart before; the paths were
+not compared one by one. The swap stage changed no path into a slice, so the
+gap closed with the rebuilt slice and top, not with the margin, and its cause is still only partly known. The worst
+flat path is now out of the slices at +19.6 ps. The flat timing row of signoff/pending was taken out.

@@ -27,3 +27,8 @@ top with the clock spine and fitted wires,tlb_cluster,final after the ECO (extra
 "top with legalized tap balance and refitted wires",tlb_cluster,detailed route (extracted),b0e5f70,0.0128,0.0,0.0206,0,0,,cluster-closure.rst
 "top ECO routed again from the guides, on the build of b0e5f70",tlb_cluster,ECO (extracted),103c9c5,0.0192,0.0,0.0203,0,0,,cluster-closure.rst
 "top with the transition stage, on the build of b0e5f70",tlb_cluster,final (extracted),103c9c5,0.0101,0.0,0.0192,0,0,,cluster-closure.rst
+"top rebuilt from an empty build folder, on the rebuilt slice",tlb_cluster,detailed route (extracted),a905790,0.0115,0.0,0.0198,0,0,,cluster-closure.rst
+"top rebuilt from an empty build folder, on the rebuilt slice",tlb_cluster,ECO (extracted),a905790,0.0255,0.0,0.0194,0,0,,cluster-closure.rst
+"top rebuilt from an empty build folder, with the threshold-swap stage",tlb_cluster,final (extracted),a905790,0.0228,0.0,0.0204,0,0,,cluster-closure.rst
+"slice rebuilt from an empty build folder",tlb_slice,final (extracted),98b4bd5,0.0103,0.0,0.0098,0,0,6286,slice-route.rst
+"slice B0 ECO routed from the guides",tlb_slice,B0 ECO (extracted),98b4bd5,0.0057,0.0,0.0049,0,0,6294,eco-b0.rst

@@ -18,15 +18,15 @@ tlb_cluster,wire_length_um,1.0019e+06
 tlb_slice,bench_hit_latency_cycles,3
 tlb_slice,bench_lookups_per_cycle,8
 tlb_slice,bench_wake_latency_cycles,5
-tlb_slice,cell_area_um2,6286.91
+tlb_slice,cell_area_um2,6285.98
 tlb_slice,core_area_um2,18466
 tlb_slice,die_area_um2,19706.1
 tlb_slice,excepted_endpoints,0
 tlb_slice,exceptions,1
-tlb_slice,hold_slack_ns,0.003817
+tlb_slice,hold_slack_ns,0.009774
 tlb_slice,period_ns,1.25
-tlb_slice,power_mw,52.3873
-tlb_slice,setup_slack_ns,0.010467
+tlb_slice,power_mw,52.3875
+tlb_slice,setup_slack_ns,0.010279
 tlb_slice,synth_cells,29444
 tlb_slice,timed_endpoints,39554
-tlb_slice,wire_length_um,285302
+tlb_slice,wire_length_um,284703

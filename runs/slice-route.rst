@@ -222,3 +222,14 @@ Not run
 -------
 
 The scan shift simulation of the routed netlist and flat timing with the routed top are not part of this record.
+
+Rebuild from an empty build folder
+----------------------------------
+
+The machine's build folder was empty, so the slice was rebuilt with ``make slice-gds slice-abstract`` at commit
+98b4bd5 in 1 hour 33 minutes. The detailed route took 5 passes to no marker (6,816, 1,095, 753, 7 and 0 at the
+end of its passes, as the router's progress lines count them), and the database differs a little from the build of
+f651df9: setup +10.3 ps at
+SS, hold +22.3 ps at SS and +9.8 ps at FF, 38,121 cells, 54.3% utilization, 3,844 hold buffers (4.46% of the cell
+area), SLVT 8.4%. ``signoff run signoff/tlb_slice.toml -j 2 --record`` ended with SIGNOFF PASS (28 checks pass, 6
+not applicable).

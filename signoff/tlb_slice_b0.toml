@@ -65,9 +65,9 @@ stage = "synthesis"
 reason = "scan chains are stitched after placement, in the A0 netlist that the ECO starts from"
 
 # The ECO starts from the routed A0 slice and keeps its logic, ports, pins, outline, placement and clock tree.
-# Two leaf clock buffers are resized at their own origins, and one logic cell beside each steps aside for it.
+# One leaf clock buffer is resized in place, and one logic cell beside it steps aside for it.
 [frozen]
 start = "build/tlb_slice/6_final.odb"
 keep = ["logic", "ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["clkbuf_leaf_44_core_clk", "clkbuf_leaf_5_core_clk_regs", "_41522_", "_40223_"]
-reason = "clkbuf_leaf_44_core_clk (BUFx12 to BUFx24) and clkbuf_leaf_5_core_clk_regs (BUFx12 to BUFx16f) are resized in place for the 70 ps clock transition; _41522_ and _40223_ overlapped the wider buffers and were moved by legalization"
+except = ["clkbuf_leaf_44_core_clk", "_41522_"]
+reason = "clkbuf_leaf_44_core_clk (BUFx12 to BUFx24) is resized in place for the 70 ps clock transition; _41522_ overlapped the wider buffer and was moved by legalization"

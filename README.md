@@ -6,12 +6,14 @@ hardened slice (`tlb_slice`, placed eight times as `u_slice0` to `u_slice7`) wit
 band south of the slices joins them with a crossbar for misses, broadcasts fills, faults, invalidations and replays
 to every slice in one order, and talks to the page walker, the fault handler and a register port. The design is
 built on ASAP7 at 800 MHz with 64 SRAMs. Both levels are routed, the slice at its fixed outline. The slice is signed
-off (SIGNOFF PASS on the build of commit f651df9); the top is not.
+off (SIGNOFF PASS, rebuilt from an empty build folder at commit 98b4bd5); the top is not. The top, rebuilt at
+commit a905790, closes setup, hold and the 120 ps transition in the flow's own reports, and flat timing passes,
+but it has had no sign-off run.
 
 ![Routed cluster](doc/images/cluster_routed.png)
 
-The top as routed by the flow of commit b0e5f70 through its detailed route, with the ECO and transition stages of
-commit 103c9c5 (on the routed slice's views of commit f651df9), drawn by `make cluster-picture` from the final DEF without fill and taps. The eight slices stand in a row
+The top as built by `make cluster-gds` at commit a905790 (on the routed slice's views of the same build), drawn by
+`make cluster-picture` from the final DEF without fill and taps. The eight slices stand in a row
 under the SM pins. The bank arbiters sit below their slices, the collector and broadcast at the centre of the band,
 and the walk queue, fault buffer and register port at the east end. Grey cells are repair, hold and port buffers.
 
@@ -31,14 +33,14 @@ figure on a path through them is an estimate. The flow's own gates at each stage
 
 | Item | Target | Measured | Run | Commit |
 |---|---|---|---|---|
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass, 6 not applicable, the outline's goals among them, rerun on the current GDS stream | `make slice-signoff` (`-j 3 --record`) | build of f651df9, run at 1ae9aa0 |
-| Top sign-off | SIGNOFF PASS | not complete: of the 23 checks that ran, electrical fails on 1 pin at SS in both modes, slack fails only on its stale pending row (since removed), 18 pass (lvs, grid, placement and power among them) and 3 are not applicable; the run was killed when the machine ran out of memory after 35 minutes, before drc, ir, clocks, constrained, exceptions, sdc, routing, levels and goals. The whole run on the ECO build before the transition stage passed all of those | `signoff run` (`-j 12 --record`) | b0e5f70 with the ECO stages of 103c9c5 |
-| Setup at SS, both modes | WNS >= 0 | slice +10.5 ps; top +13.0 ps (+10.1 ps in the flow's report), a crossbar grant into `u_slice6` | sign-off's slack check | f651df9, b0e5f70 with 103c9c5 |
-| Hold at SS and FF, both modes | WNS >= 0 | slice +20.9 ps at SS, +3.8 ps at FF; top +52.1 ps at SS, +19.2 ps at FF (flow's report); sign-off finds no hold miss | sign-off's slack check | f651df9, b0e5f70 with 103c9c5 |
-| Flat timing across the slices | setup and hold >= 0 at SS and FF, both modes | func at SS fails by 0.6 ps on one grant into `u_slice6` (+26.6 ps out of the slices); func at FF, shift at SS and FF pass (hold +3.8 ps at FF, inside the slices) | `make flat-timing` | b0e5f70 with 103c9c5 |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass, 6 not applicable, the outline's goals among them | `signoff run signoff/tlb_slice.toml -j 2 --record` | slice rebuilt at 98b4bd5 |
+| Top sign-off | SIGNOFF PASS | not run on the current build. The last run, on the build of b0e5f70 with the ECO stages of 103c9c5, was killed by the memory limit after 35 minutes with electrical failing on 1 pin at SS (123.2 ps); the run on the ECO build before the transition stage passed every other check | `signoff run` (`-j 12 --record`) | b0e5f70 with 103c9c5 |
+| Setup at SS, both modes | WNS >= 0 | slice +10.3 ps at sign-off; top +22.8 ps in the flow's report, a crossbar request (no sign-off run) | sign-off's slack check (slice), flow report (top) | 98b4bd5 (slice), a905790 (top) |
+| Hold at SS and FF, both modes | WNS >= 0 | slice +9.8 ps at sign-off (+22.3 ps at SS, +9.8 ps at FF in the flow); top +46.6 ps at SS, +20.4 ps at FF (flow's reports) | flow reports | a905790 |
+| Flat timing across the slices | setup and hold >= 0 at SS and FF, both modes | passes: func at SS +19.6 ps (out of the slices; +22.9 ps into them), hold +9.8 ps at FF inside the slices; func FF, shift SS and FF pass | `make flat-timing` | a905790 |
 | Setup uncertainty | 38 ps | 38 ps in every SDC | constraints/ | |
 | Hold uncertainty | 5 ps (B0: 10 ps) | 5 ps in every SDC | constraints/ | |
-| Max transition | 120 ps (B0: 90 ps data, 70 ps clock) | slice: none over 120 ps, worst 100.4 ps; top: 1 pin over 120 ps at SS (123.2 ps), none at TT and FF; B0: slice 109 data and 10 clock pins over (build of f651df9); top 1,393 data pins over 90 ps and no clock pin over 70 ps in the flow's report | sign-off's electrical check; `make b0-margin` for B0 | f651df9, b0e5f70 with 103c9c5 |
+| Max transition | 120 ps (B0: 90 ps data, 70 ps clock) | slice: none over 120 ps; top: none over 120 ps at SS in the flow's report (no sign-off run); B0 slice: no data pin over 90 ps, 1 clock pin at 73.7 ps (tag SRAM clock); B0 top: not built, its ECO's front half on an A0 copy leaves 2 data pins over 90 ps and the `core_clk` port net at 85.4 ps | flow reports, `make slice-b0-check`, eco-b0.rst | a905790 |
 | Port budgets | SM request 550 ps, wake 500 ps, PA 625 ps, walker and fault 450 ps, register port 2 ns | as given, in the top's SDC | constraints/ | |
 | VA to PA on a hit | at most 5 cycles | 3 | bench, `+test=workload` | 1bd2b19 |
 | Fill broadcast to wake | at most 4 cycles | 4 (3 for warps waiting in the table, 4 for misses that meet the fill in flight), over all 11 bench runs; walker response to wake 5 | `make wake`; bench | 1bd2b19 |
@@ -68,29 +70,35 @@ routed slice is at 54.3% there, and its sign-off holds the outline as goals.
 
 ## What is open
 
-The top is not signed off. Its build with the flow of commit b0e5f70 through the detailed route, and the ECO and
-transition stages of commit 103c9c5 (runs/cluster-closure.rst), was given a whole sign-off run
-(`signoff run signoff/tlb_cluster.toml -j 12 --record`), which the machine killed when its memory ran out after 35
-minutes, so drc, ir, clocks, constrained, exceptions, sdc, routing, levels and goals have not judged this build. The
-whole run on the ECO build before the transition stage (the same flow less that stage) passed every one of those.
-Setup and hold pass at every corner in both modes. What is left stands in signoff/pending:
+The top is not signed off. The machine's build folder was empty at the start of the last session, so both levels
+were rebuilt from the committed files (`make slice-gds slice-abstract`, then `make cluster-gds` at commit a905790,
+5 hours 10 minutes in all). That build has had no top sign-off run, which takes about 75 minutes and 22 GB alone
+on the machine. Its own reports and the project's flat timing show no miss (runs/cluster-closure.rst,
+runs/flat-timing.rst):
 
-- electrical: one pin over 120 ps at SS, `u_broadcast/place45903/A` at 123.2 ps, in both modes. The transition
-  stage split every net over 110 ps, and its second route pushed this net over from under 110 ps. Its driver in
-  SLVT reads 113.7 ps on the same wires, and a threshold swap needs no new route. The next build splits from a
-  lower figure and swaps the drivers of what is left after the route.
-- Flat timing (`make flat-timing`, runs/flat-timing.rst) fails func at SS by 0.6 ps on one grant into `u_slice6`,
-  where the top alone reads +10.1 ps. The top still reads paths into the slices about 10 ps better than flat timing
-  does. func at FF and shift at SS and FF pass.
-- The sign-off run of this build is to be repeated in full.
+- Setup +22.8 ps at SS, hold +46.6 ps at SS and +20.4 ps at FF, no data pin over 120 ps at SS, in the flow's
+  report. The new stage `5_6_vt` swapped the 6 drivers of the 7 pins over 110 ps to SLVT and found no path into a
+  slice under its margin.
+- Flat timing passes at SS and FF in both modes (+19.6 ps setup at SS, out of the slices, +22.9 ps into them; hold +9.8 ps at FF, inside the slices).
+- signoff/pending still holds the electrical rows of the last sign-off run, on the build of b0e5f70, until a run
+  on this build judges them. The flat timing row was taken out.
+- The ECO stages' `repair_design` runs with no parasitics source, so new and changed nets read no wire
+  (OpenROAD's EST-0027 fallback) and come out of the route slower than repaired. The clock pin counts of the ECO
+  stages' reports set a `-clock_path` limit that the timer does not apply, so they are no measurement. Both are
+  fixed in the B0 stages and not yet in A0's, since the change reroutes the A0 top.
 - The ECO and transition stages route the whole top again from the guides, about an hour each on 12 threads. An
   incremental route stalled (1,829 markers) and the second route moves slack by up to 9 ps and transitions by a few
   ps on untouched nets.
 - The clock spine spreads the band's flops over 95.4 ps at SS on the tree's estimate, against the aim of 60 ps. The
   taps whose bank lookup gate took delay buffers for its late enable (0, 1, 6 and 7) arrive 36 to 64 ps after their
   slices.
-- B0: `make b0-margin` on the routed databases gives the slice 0.31% of its instances against the 3% change limit,
-  and the top 0.31% (173 of 55,172: 171 data pins over 90 ps, the worst 171.5 ps, and 2 clock pins over 70 ps, no hold endpoint under 5 ps), against 4.56% on the build of commit 00c48a5.
+- B0: the slice's ECO is routed (95 of 38,121 instances, 0.25%). It leaves one clock pin at 73.7 ps at SS, the
+  clock of a tag SRAM on a leaf whose buffer is at its largest size, so `make slice-b0-check` fails. Its sign-off
+  run failed only on the frozen table's stale names, since corrected, and not yet run again. The top's B0 ECO is
+  written and its front half ran on a copy of the A0 top before the A0 ECO stages (2.65% of 54,093 cells, 2 data
+  pins left over 90 ps), but it has not run on the routed A0 top. The top's `core_clk` port net reads 85.4 ps at
+  SS, set by the SDC's BUFx2 driving cell and 68 um of wire to the spine's first buffer, which no in-place resize
+  brings under 70 ps. The hand-off target (`make handoff`) has not been run whole.
 - The scan shift simulation never lowers `scan_en`, so capture is not simulated.
 - One of the top's control mutants survives: the reset of a slice's second request register (`req1_valid` in
   `u_slice4`) held off. `make mutant-proofs` proves by k-induction that the request stage and this mutant are equal
@@ -138,8 +146,10 @@ placed slice's views.
 | `make mutant-proofs` | the proof of the request stage's reset mutant, and its failing copy, a few seconds |
 | `make slice-route`, `make slice-gds`, `make slice-abstract` | the slice's back end and its views |
 | `make slice-signoff` | the slice's whole sign-off run, about 25 minutes |
-| `make cluster-cts`, `make cluster-grt`, `make cluster-route`, `make cluster-eco`, `make cluster-slew`, `make cluster-gds` | the top's back end, about 1.5 hours to its detailed route and another hour for each of the two ECO stages' routes, on 8 and 12 threads |
-| `make slice-b0`, `make slice-b0-check`, `make slice-b0-signoff` | the slice's B0 ECO on its routed A0 database, its transition and hold check, and its B0 sign-off run (not yet run to the end) |
+| `make cluster-cts`, `make cluster-grt`, `make cluster-route`, `make cluster-eco`, `make cluster-slew`, `make cluster-vt`, `make cluster-gds` | the top's back end, about 1.5 hours to its detailed route, another hour for each of the two ECO stages' routes, on 8 and 12 threads, and a few minutes for the threshold swaps and final |
+| `make slice-b0`, `make slice-b0-check`, `make slice-b0-signoff` | the slice's B0 ECO on its routed A0 database (about 3 hours on 3 threads), its transition and hold check, and its B0 sign-off run |
+| `make cluster-b0`, `make cluster-b0-check`, `make cluster-b0-signoff` | the top's B0 ECO on its routed A0 database and the B0 slice's views, its check and sign-off run (not yet run) |
+| `make handoff` | the A0 and B0 hand-off views of both levels in build/handoff/, with a manifest (`handoff-a0` and `handoff-b0` copy only; not yet run whole) |
 | `make slice-scan-sim`, `make cluster-scan-sim` | the scan shift simulation through every chain of a level |
 | `make flat-timing`, `make targets` | flat timing across the hierarchy and the targets that sign-off does not measure |
 | `make wake` | the fill broadcast to wake latency over every bench run, with a monitor at the slices' broadcast pins (in CI) |
