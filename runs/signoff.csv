@@ -30,3 +30,19 @@ tlb_slice,setup_slack_ns,0.010279
 tlb_slice,synth_cells,29444
 tlb_slice,timed_endpoints,39554
 tlb_slice,wire_length_um,284703
+tlb_slice_b0,b0_changed_cells,95
+tlb_slice_b0,bench_hit_latency_cycles,3
+tlb_slice_b0,bench_lookups_per_cycle,8
+tlb_slice_b0,bench_wake_latency_cycles,5
+tlb_slice_b0,cell_area_um2,6293.78
+tlb_slice_b0,core_area_um2,18466
+tlb_slice_b0,die_area_um2,19706.1
+tlb_slice_b0,excepted_endpoints,0
+tlb_slice_b0,exceptions,1
+tlb_slice_b0,hold_slack_ns,0.004888
+tlb_slice_b0,period_ns,1.25
+tlb_slice_b0,power_mw,52.3927
+tlb_slice_b0,setup_slack_ns,0.00567
+tlb_slice_b0,synth_cells,38121
+tlb_slice_b0,timed_endpoints,39554
+tlb_slice_b0,wire_length_um,284473

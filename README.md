@@ -94,7 +94,7 @@ runs/flat-timing.rst):
   slices.
 - B0: the slice's ECO is routed (95 of 38,121 instances, 0.25%). It leaves one clock pin at 73.7 ps at SS, the
   clock of a tag SRAM on a leaf whose buffer is at its largest size, so `make slice-b0-check` fails. Its sign-off
-  run failed only on the frozen table's stale names, since corrected, and not yet run again. The top's B0 ECO is
+  run failed only on the frozen table's stale names, since corrected; the whole run again ended with SIGNOFF PASS (`-j 3 --record`), while the project's own clock check still fails. The top's B0 ECO is
   written and its front half ran on a copy of the A0 top before the A0 ECO stages (2.65% of 54,093 cells, 2 data
   pins left over 90 ps), but it has not run on the routed A0 top. The top's `core_clk` port net reads 85.4 ps at
   SS, set by the SDC's BUFx2 driving cell and 68 um of wire to the spine's first buffer, which no in-place resize
