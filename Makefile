@@ -53,17 +53,43 @@ ci:
 	@echo "ci: all landing checks passed"
 -include tests/fourstate/fourstate.mk
 
-# Full build and sign-off. The slice is built to GDS and its routed views, the top is built against them, and both
-# are signed off. The project's own checks follow: scan shift through every chain, flat timing across the hierarchy,
-# the targets that sign-off doesn't measure, and the four-state simulation. Every step runs even when one before it
-# fails, and the target fails if any did.
+# Full build and sign-off of both revisions. A0: the slice is built to GDS and its routed views, the top is built
+# against them, and both are signed off; the project's own checks follow: scan shift through every chain, flat
+# timing across the hierarchy, the targets that sign-off doesn't measure, and the four-state simulation. B0: the
+# ECO of each level on its routed A0 database, the top on the B0 slice's views, sign-off of both B0 configurations,
+# the B0 transition and hold check of each level (clock pins over 70 ps at SS among them), flat timing under the B0
+# constraints and scan shift through the B0 netlists. Every step runs even when one before it fails, and the target
+# fails if any did.
 signoff:
 	$(MAKE) slice-gds slice-abstract
 	$(MAKE) cluster-gds
 	status=0; \
 	$(MAKE) slice-signoff || status=1; \
 	$(MAKE) cluster-signoff || status=1; \
-	$(MAKE) slice-scan-sim cluster-scan-sim || status=1; \
-	$(MAKE) flat-timing targets || status=1; \
-	$(MAKE) fourstate wake || status=1; \
+	$(MAKE) -k slice-scan-sim cluster-scan-sim || status=1; \
+	$(MAKE) -k flat-timing targets || status=1; \
+	$(MAKE) -k fourstate wake || status=1; \
+	$(MAKE) slice-b0-gds slice-b0-abstract || status=1; \
+	$(MAKE) cluster-b0-gds || status=1; \
+	$(MAKE) slice-b0-signoff || status=1; \
+	$(MAKE) cluster-b0-signoff || status=1; \
+	$(MAKE) -k slice-b0-check cluster-b0-check || status=1; \
+	$(MAKE) flat-timing-b0 || status=1; \
+	$(MAKE) -k b0-scan-sim || status=1; \
+	exit $$status
+
+# scan shift through the B0 netlists, whose chains are A0's
+.PHONY: b0-scan-sim release
+b0-scan-sim:
+	$(MAKE) -k slice-scan-sim cluster-scan-sim SLICE_SCAN_NETLIST=build/tlb_slice_b0/6_final.v \
+	  CLUSTER_SCAN_NETLIST=build/tlb_cluster_b0/6_final.v SCAN_BUILD=$(CURDIR)/build/scan-b0
+
+# Release: the full sign-off, then the command's release bars on all four configurations, under which nothing may
+# be open.
+RELEASE_CONFIGS := tlb_slice tlb_cluster tlb_slice_b0 tlb_cluster_b0
+release: signoff
+	status=0; \
+	for config in $(RELEASE_CONFIGS); do \
+	  $(SIGNOFF) run signoff/$$config.toml --release -j 8 --out build/release/$$config || status=1; \
+	done; \
 	exit $$status

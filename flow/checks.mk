@@ -7,12 +7,21 @@ CHECKS_TOP_ODB ?= build/tlb_cluster/6_final.odb
 CHECKS_SLICE_SIGNOFF ?= build/signoff-slice
 CHECKS_TOP_SIGNOFF ?= build/signoff-top
 
-.PHONY: flat-timing targets targets-slice targets-top targets-channels targets-ir
+.PHONY: flat-timing flat-timing-b0 targets targets-slice targets-top targets-channels targets-ir
 
 # Flat timing of both routed netlists with their parasitics, four sessions of one mode and corner each.
 flat-timing:
 	FLAT_OUT=$(CHECKS_BUILD) FLAT_THREADS=$(CHECKS_THREADS) FLAT_TOP_SIGNOFF=$(CHECKS_TOP_SIGNOFF)/report.json \
 	  FLAT_SLICE_SIGNOFF=$(CHECKS_SLICE_SIGNOFF)/report.json scripts/flat_timing.sh
+
+# The same for B0: both B0 netlists with their parasitics, under the B0 constraints, which add the B0 hold
+# uncertainty and data transition to A0's. Its reports go to a folder of their own.
+flat-timing-b0:
+	FLAT_OUT=$(CHECKS_BUILD)/b0 FLAT_THREADS=$(CHECKS_THREADS) FLAT_SDC_STEM=constraints/tlb_cluster_b0 \
+	  FLAT_TOP_NETLIST=build/tlb_cluster_b0/6_final.v FLAT_TOP_SPEF=build/tlb_cluster_b0/6_final.spef \
+	  FLAT_SLICE_NETLIST=build/tlb_slice_b0/6_final.v FLAT_SLICE_SPEF=build/tlb_slice_b0/6_final.spef \
+	  FLAT_TOP_SIGNOFF=build/signoff-top-b0/report.json FLAT_SLICE_SIGNOFF=build/signoff-slice-b0/report.json \
+	  scripts/flat_timing.sh
 
 # Run a target check with its log, keeping its exit status.
 checks_run = mkdir -p $(CHECKS_BUILD) && bash -o pipefail -c '$(1) 2>&1 | tee $(CHECKS_BUILD)/$(2).log'

@@ -85,6 +85,6 @@ slice-b0-abstract: $(SLICE_B0_VIEWS)/.routed
 slice-b0: slice-b0-gds slice-b0-abstract
 	$(slice_b0_check)
 
-# sign-off of the B0 slice, every check
-slice-b0-signoff: slice-b0
+# sign-off of the B0 slice, every check, whether or not the transition and hold check passed
+slice-b0-signoff: slice-b0-gds slice-b0-abstract
 	taskset -c $(SLICE_B0_CORES) signoff run signoff/tlb_slice_b0.toml -j $(SLICE_B0_THREADS) --out build/signoff-slice-b0

@@ -388,3 +388,35 @@ transition stage split 34 nets (47 pins), and the swap stage swapped 6 drivers a
 margin. The routed top's paths are a crossbar request at +22.8 ps and a grant at +24.3 ps. The clock pin counts in
 these reports are not measurements: ``report_figures`` sets a ``-clock_path`` limit that the timer does not apply
 (``eco-b0.rst``). The top's sign-off has not been run on this build.
+
+Sign-off of the rebuilt top
+---------------------------
+
+``signoff run signoff/tlb_cluster.toml -j 8 --record --out build/signoff-top`` on the build of commit a905790 took
+73 minutes alone on the machine, beside the first minutes of the top's B0 ECO (whose detailed route was stopped
+when memory ran short). Every check that judges the design passed; the run ended ``SIGNOFF FAIL`` only because the
+two pending rows of the old build's transition miss found nothing to hold:
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 15 items passed, 2439 s
+           fail pending/slew/func/SS: nothing fails under the pending row tlb_cluster:electrical:slew/func/SS: remove the row
+   PASS  slack        39 of 39 items passed, 2439 s
+   PASS  drc          3 of 3 items passed, 3785 s
+   PASS  ir           2 of 2 items passed, 3989 s
+   PASS  routing      6 of 6 items passed, 4354 s
+   SIGNOFF FAIL tlb_cluster (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+================================ ==================================================================
+Figure (sign-off)                Value
+================================ ==================================================================
+Setup at SS, func                +25.0 ps, ``u_slice0/miss_vpn[4]`` to ``u_bank_arbiter7/bank_req_vpn[4]``
+Hold at SS / TT / FF             +46.6 / +30.7 / +20.4 ps (both modes)
+Worst data transition            112.3 ps at SS (``place59851/A``), 0 pins over 120 ps in any corner or mode
+Clock slew at TT                 28.9 ps, 0 of 4,250 pins over 60 ps
+Port skew of core_clk, func      47.9 ps at SS, 35.3 at TT, 28.6 at FF (at most 62.5)
+Static IR drop                   1.37% VDD, 1.36% VSS (at most 2.25%)
+Power at TT                      424.0 mW
+================================ ==================================================================
+
+The two rows were taken out of ``signoff/pending``. A whole run with the rows gone has not been made yet.

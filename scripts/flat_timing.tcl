@@ -65,7 +65,8 @@ proc quietly {what script {allowed {^$}}} {
 set platform [setting FLOW_HOME /opt/orfs/flow]/platforms/asap7
 set liberty_dir $platform/lib/NLDM
 set kit_corner [string toupper $corner]
-set sdc constraints/tlb_cluster.$mode.sdc
+# the revision's constraints: constraints/tlb_cluster for A0, constraints/tlb_cluster_b0 for B0
+set sdc [setting FLAT_SDC_STEM constraints/tlb_cluster].$mode.sdc
 # Read the library versions that the platform and the flow name. The platform also ships a newer SIMPLE
 # library at FF, which neither reads.
 set libraries {}
