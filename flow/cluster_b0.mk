@@ -31,6 +31,7 @@ CLUSTER_B0_TCL := flow/load.tcl flow/tlb_cluster/open.tcl flow/tlb_cluster/wire_
 $(eval $(call cluster_b0_stamp,eco,$(CLUSTER_B0_TCL) flow/tlb_cluster/eco_b0_procs.tcl flow/tlb_cluster/eco_b0.tcl))
 $(eval $(call cluster_b0_stamp,slew,$(CLUSTER_B0_TCL) flow/tlb_cluster/eco_b0_procs.tcl \
   flow/tlb_cluster/eco_b0_slew.tcl))
+$(eval $(call cluster_b0_stamp,vt,$(CLUSTER_B0_TCL) flow/tlb_cluster/eco_b0_procs.tcl flow/tlb_cluster/eco_b0_vt.tcl))
 $(eval $(call cluster_b0_stamp,final,$(CLUSTER_B0_TCL) flow/tlb_cluster/final.tcl flow/tlb_cluster/final_report.tcl \
   flow/tlb_cluster/clock_report.tcl))
 
@@ -48,13 +49,22 @@ $(CLUSTER_B0_BUILD)/eco_b0_slew.odb: $(CLUSTER_B0_BUILD)/eco_b0.odb $(CLUSTER_B0
     $(CLUSTER_B0_BUILD)/stamps/slew.sha
 	$(call cluster_b0_run,flow/tlb_cluster/eco_b0_slew.tcl,eco_b0_slew,$(CLUSTER_ROUTE_THREADS))
 
+# Third pass on the extracted second pass: the drivers of data pins that its route left over 89 ps swapped to SLVT,
+# with no wire changed and no route.
+$(CLUSTER_B0_BUILD)/eco_b0_slew.spef: $(CLUSTER_B0_BUILD)/eco_b0_slew.odb
+	export CLUSTER_EXTRACT_STAGE=eco_b0_slew; $(call cluster_b0_run,flow/tlb_cluster/extract.tcl,eco_b0_slew_extract)
+
+$(CLUSTER_B0_BUILD)/eco_b0_vt.odb: $(CLUSTER_B0_BUILD)/eco_b0_slew.odb $(CLUSTER_B0_BUILD)/eco_b0_slew.spef \
+    $(CLUSTER_B0_BUILD)/stamps/vt.sha
+	$(call cluster_b0_run,flow/tlb_cluster/eco_b0_vt.tcl,eco_b0_vt)
+
 # fill, netlist, parasitics and reports
 # final.tcl fills the stage that it names as its input, the last A0 stage before fill, so the last B0 stage is
 # linked under that name in the B0 folder.
 CLUSTER_B0_FILL_INPUT := $(shell sed -n 's/^set input \([0-9a-z_]*\)$$/\1/p' flow/tlb_cluster/final.tcl)
-$(CLUSTER_B0_BUILD)/6_final.odb: $(CLUSTER_B0_BUILD)/eco_b0_slew.odb $(CLUSTER_B0_BUILD)/stamps/final.sha
+$(CLUSTER_B0_BUILD)/6_final.odb: $(CLUSTER_B0_BUILD)/eco_b0_vt.odb $(CLUSTER_B0_BUILD)/stamps/final.sha
 	test -n "$(CLUSTER_B0_FILL_INPUT)"
-	ln -sfn eco_b0_slew.odb $(CLUSTER_B0_BUILD)/$(CLUSTER_B0_FILL_INPUT).odb
+	ln -sfn eco_b0_vt.odb $(CLUSTER_B0_BUILD)/$(CLUSTER_B0_FILL_INPUT).odb
 	$(call cluster_b0_run,flow/tlb_cluster/final.tcl,6_final)
 	export CLUSTER_EXTRACT_STAGE=6_final; $(call cluster_b0_run,flow/tlb_cluster/extract.tcl,6_extract)
 	$(call cluster_b0_run,flow/tlb_cluster/final_report.tcl,6_report)
@@ -101,7 +111,7 @@ endef
 cluster-b0-check:
 	$(cluster_b0_check)
 
-cluster-b0-eco: $(CLUSTER_B0_BUILD)/eco_b0_slew.odb
+cluster-b0-eco: $(CLUSTER_B0_BUILD)/eco_b0_vt.odb
 cluster-b0-final: $(CLUSTER_B0_BUILD)/6_final.odb
 cluster-b0-gds: $(CLUSTER_B0_BUILD)/6_final.gds
 

@@ -6,9 +6,10 @@ hardened slice (`tlb_slice`, placed eight times as `u_slice0` to `u_slice7`) wit
 band south of the slices joins them with a crossbar for misses, broadcasts fills, faults, invalidations and replays
 to every slice in one order, and talks to the page walker, the fault handler and a register port. The design is
 built on ASAP7 at 800 MHz with 64 SRAMs. Both levels are routed, the slice at its fixed outline. The slice is signed
-off (SIGNOFF PASS, rebuilt from an empty build folder at commit 98b4bd5); the top is not. The top, rebuilt at
-commit a905790, closes setup, hold and the 120 ps transition in the flow's own reports, and flat timing passes,
-but it has had no sign-off run.
+off (SIGNOFF PASS, rebuilt from an empty build folder at commit 98b4bd5). The top, rebuilt at commit a905790, passed
+every check of its sign-off run that judges the design (setup +25.0 ps, hold +20.4 ps, no data pin over 120 ps,
+drc, lvs, IR drop); the run ended SIGNOFF FAIL only on two stale pending rows, since removed, and has not been
+repeated without them, so the top is not yet signed off. Flat timing passes in every mode and corner.
 
 ![Routed cluster](doc/images/cluster_routed.png)
 
@@ -34,9 +35,9 @@ figure on a path through them is an estimate. The flow's own gates at each stage
 | Item | Target | Measured | Run | Commit |
 |---|---|---|---|---|
 | Slice sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass, 6 not applicable, the outline's goals among them | `signoff run signoff/tlb_slice.toml -j 2 --record` | slice rebuilt at 98b4bd5 |
-| Top sign-off | SIGNOFF PASS | not run on the current build. The last run, on the build of b0e5f70 with the ECO stages of 103c9c5, was killed by the memory limit after 35 minutes with electrical failing on 1 pin at SS (123.2 ps); the run on the ECO build before the transition stage passed every other check | `signoff run` (`-j 12 --record`) | b0e5f70 with 103c9c5 |
-| Setup at SS, both modes | WNS >= 0 | slice +10.3 ps at sign-off; top +22.8 ps in the flow's report, a crossbar request (no sign-off run) | sign-off's slack check (slice), flow report (top) | 98b4bd5 (slice), a905790 (top) |
-| Hold at SS and FF, both modes | WNS >= 0 | slice +9.8 ps at sign-off (+22.3 ps at SS, +9.8 ps at FF in the flow); top +46.6 ps at SS, +20.4 ps at FF (flow's reports) | flow reports | a905790 |
+| Top sign-off | SIGNOFF PASS | every design check passes (28 checks); the run ended SIGNOFF FAIL on two stale pending rows of the old build's transition miss, since removed; no whole run without them yet | `signoff run signoff/tlb_cluster.toml -j 8 --record` | a905790 |
+| Setup at SS, both modes | WNS >= 0 | slice +10.3 ps, top +25.0 ps (a crossbar request, `u_slice0/miss_vpn[4]` into `u_bank_arbiter7`), at sign-off | sign-off's slack check | 98b4bd5 (slice), a905790 (top) |
+| Hold at SS and FF, both modes | WNS >= 0 | slice +9.8 ps at sign-off; top +46.6 ps at SS, +20.4 ps at FF at sign-off | sign-off's slack check | 98b4bd5, a905790 |
 | Flat timing across the slices | setup and hold >= 0 at SS and FF, both modes | passes: func at SS +19.6 ps (out of the slices; +22.9 ps into them), hold +9.8 ps at FF inside the slices; func FF, shift SS and FF pass | `make flat-timing` | a905790 |
 | Setup uncertainty | 38 ps | 38 ps in every SDC | constraints/ | |
 | Hold uncertainty | 5 ps (B0: 10 ps) | 5 ps in every SDC | constraints/ | |
