@@ -142,3 +142,47 @@ source; the A0 stages do not yet, since the change reroutes the A0 top.
 The A0 stages' clock count (``report_figures`` in ``eco_procs.tcl``) sets a ``-clock_path`` transition limit that
 the timer does not apply, so its "clock pins over 70 ps 0" is no measurement. ``scripts/b0_margin.tcl`` and the B0
 stages measure each clock pin.
+
+Top, routed on the A0 top
+-------------------------
+
+``make cluster-b0-gds`` on the routed A0 top of commit a905790 (``build/tlb_cluster/6_final.odb``, the build whose
+sign-off is in ``cluster-closure.rst``) and the routed B0 slice's views, with the scripts of commit 272e821 for the first two passes
+and the third pass of commit b4c9034. The first attempt ran beside the A0 top's sign-off run on 6 threads
+and was stopped 24 minutes into its detailed route when free memory fell under 5 GB (the two together need about
+40 GB); the run below is the second, on 12 threads with only the A0 flat timing beside it. Figures are at SS
+unless noted, on extracted wires, with the B0 hold uncertainty of 10 ps.
+
+=============================================  ============  ============  ============  ============
+Figure                                         A0 routed     ECO, routed   Second pass,  Third pass
+                                                                           routed        (no route)
+=============================================  ============  ============  ============  ============
+Setup WNS / TNS                                +22.9 / 0     +19.0 / 0     +14.5 / 0     +14.5 / 0
+Hold worst at SS / FF                          +41.6 / +15.4 +40.3 / +14.7 +42.0 / +15.8 +42.0 / +15.8
+Data pins over 90 ps (nets)                    1,422 (714)   122 (52)      59 (18)       43 (11)
+Worst data pin                                 113.7 ps      128.6 ps      118.0 ps      109.8 ps
+Clock pins over 70 ps                          2 (88.4 ps)   2 (89.1 ps)   2 (89.4 ps)   2 (89.4 ps)
+Cells changed, of 54,284 (3% allows 1,628)     0             1,234         1,342         1,352 (2.49%)
+Detailed route, 12 threads                                   61 minutes    69 minutes    none
+=============================================  ============  ============  ============  ============
+
+The ECO resized 824 drivers in place, buffered 254 nets with 403 buffers (51 more resized by ``repair_design``),
+needed no hold delay cell and moved no A0 cell. The second pass swapped 68 drivers to SLVT and split 56 nets with
+a BUFx6f at the middle between driver and loads; the third (``eco_b0_vt.tcl``, new) swapped 14 more. Both routes
+ended with 0 violations. The final report, which reads the A0 constraints, gives setup +14.5 ps (a crossbar grant)
+and hold +47.0 ps at SS and +20.8 ps at FF with 5 ps of hold uncertainty.
+
+What is left, and why:
+
+- 43 data pins over 90 ps on 11 nets. 31 of them are loads of one net in ``u_bank_arbiter5``
+  (``net45193``, 53 loads), which the second pass split once with a BUFx6f that it had made SLVT; one buffer at
+  the middle is too little for such a fanout, and the third pass can only swap thresholds. The other 10 nets have
+  one or two pins each, up to about 96 ps, whose drivers are SLVT already. Every pass routes the whole top again
+  from the guides, and each route moves the transitions of nets it did not change: the ECO's estimate left 3 pins
+  over 90 ps and its route 122; the second pass's estimate left none and its route 59. A pass that sizes the split
+  buffer by fanout (or runs ``repair_design`` on the nets left) and a route that keeps untouched wires are the means
+  left.
+- The ``core_clk`` port and the spine's first buffer (``slice_clock_buffer_0/A``) at 87 to 89 ps. The port net is
+  9.57 fF of extracted wire (68 um) plus the BUFx12's 1.16 fF input, driven by the BUFx2 that the specification's
+  limits give every input. A smaller buffer in place saves at most 0.6 fF. The A0 spine needs a buffer at the port,
+  which the frozen B0 ECO may not add.

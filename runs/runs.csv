@@ -32,3 +32,7 @@ top with the clock spine and fitted wires,tlb_cluster,final after the ECO (extra
 "top rebuilt from an empty build folder, with the threshold-swap stage",tlb_cluster,final (extracted),a905790,0.0228,0.0,0.0204,0,0,,cluster-closure.rst
 "slice rebuilt from an empty build folder",tlb_slice,final (extracted),98b4bd5,0.0103,0.0,0.0098,0,0,6286,slice-route.rst
 "slice B0 ECO routed from the guides",tlb_slice,B0 ECO (extracted),98b4bd5,0.0057,0.0,0.0049,0,0,6294,eco-b0.rst
+"top sign-off run on the rebuilt top",tlb_cluster,sign-off,a905790,0.0250,0.0,0.0204,0,0,7033,cluster-closure.rst
+"top B0 ECO on the routed A0 top, first pass routed",tlb_cluster,B0 ECO (extracted),b4c9034,0.0190,0.0,0.0147,0,0,,eco-b0.rst
+"top B0 ECO, second pass routed",tlb_cluster,B0 transition pass (extracted),b4c9034,0.0145,0.0,0.0158,0,0,,eco-b0.rst
+"top B0 ECO, threshold pass",tlb_cluster,B0 threshold pass (extracted),b4c9034,0.0145,0.0,0.0158,0,0,,eco-b0.rst

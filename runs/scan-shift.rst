@@ -39,3 +39,11 @@ Routed top of the flow of commit 1bd2b19
 ``make cluster-scan-sim`` on the top's ``6_final.v`` with the slice's routed netlist passed all 36 chains in 154 s,
 and ``make cluster-scan-sim-broken`` failed on chain 34 alone (``SCAN BREAK CAUGHT: chain 34 fails and every other
 chain passes``, 158 s).
+
+B0 netlists
+-----------
+
+``make b0-scan-sim`` (commit b4c9034) on the B0 slice's ``6_final.v`` (ECO of the slice of commit 98b4bd5) and the
+B0 top's ``6_final.v`` (ECO of the top of commit a905790), with the A0 chain reports, since the ECO changes no
+chain: ``SCAN PASS: 4 chains of slice shift (28 s)`` and ``SCAN PASS: 36 chains of cluster shift (136 s)``. The
+broken-chain runs were not repeated on the B0 netlists.
