@@ -186,3 +186,24 @@ What is left, and why:
   9.57 fF of extracted wire (68 um) plus the BUFx12's 1.16 fF input, driven by the BUFx2 that the specification's
   limits give every input. A smaller buffer in place saves at most 0.6 fF. The A0 spine needs a buffer at the port,
   which the frozen B0 ECO may not add.
+
+Sign-off of the B0 top
+~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/tlb_cluster_b0.toml -j 8 --record --out build/signoff-top-b0`` on this build took 80 minutes
+and ended ``SIGNOFF OPEN tlb_cluster_b0 (not signed off): 29 passed; open: electrical``. Equivalence with the routed
+A0 netlist, the frozen table (0 changes in logic, ports, pins, pin order, outline, placement and clock tree, with
+nothing excepted), drc, lvs, IR drop (1.37% VDD), clocks and the goals passed; ``b0_changed_cells`` read 1,352
+against the goal of 1,628, the same count as the ECO's. Setup +17.7 ps at SS, hold +42.0 ps at SS and +15.8 ps at FF
+(10 ps of uncertainty). The open item is the data transition, under its pending row:
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed, 2791 s
+           fail slew/func/SS: 39 pins over; worst u_bank_arbiter5/_628_/A1 0.1077 ns (at most 0.09)
+           fail slew/func/TT: 29 pins over; worst u_bank_arbiter5/_628_/A1 0.0969 ns (at most 0.09)
+           fail slew/func/FF: 24 pins over; worst u_bank_arbiter5/_628_/A1 0.09534 ns (at most 0.09)
+
+Sign-off counts 39 pins at SS where the project's check counts 43; the two were not reconciled pin by pin. The
+clock transition at SS is not a check of the command, so the two clock pins over 70 ps show only in ``make
+cluster-b0-check``.

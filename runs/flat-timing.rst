@@ -314,3 +314,24 @@ ps. The two worst figures are 1.4 ps apart on this build, where they were about 
 not compared one by one. The swap stage changed no path into a slice, so the
 gap closed with the rebuilt slice and top, not with the margin, and its cause is still only partly known. The worst
 flat path is now out of the slices at +19.6 ps. The flat timing row of signoff/pending was taken out.
+
+B0 netlists
+-----------
+
+``make flat-timing-b0`` (new in commit 261547c; ``FLAT_SDC_STEM`` selects the B0 constraints, which add 10 ps of
+hold uncertainty on every clock and the 90 ps transition limit) on the B0 top of commit b4c9034 (built from the top
+of commit a905790) and the B0 slice (from the slice of commit 98b4bd5), both with their extracted parasitics, took
+771 s and passed in every mode and corner:
+
+================ ============ ============ =========================================================
+Mode, corner     Setup WNS    Hold WNS     Where
+================ ============ ============ =========================================================
+func, SS         +13.2 ps     +16.4 ps     setup into the slices, hold inside them
+func, FF         +289.7 ps    +4.9 ps      hold inside the slices (+5.5 ps into them, +11.5 in the top)
+shift, SS        +1,072.3 ps  +16.4 ps
+shift, FF        +1,162.5 ps  +4.9 ps
+================ ============ ============ =========================================================
+
+It ran while the B0 top's sign-off run was still going, so its comparison with the top timed alone reads ``none``;
+the B0 slice alone reads +5.7 ps of setup at SS. The worst hold, +4.9 ps at FF inside the slices, equals the B0
+slice's own sign-off figure (+4.9 ps).

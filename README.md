@@ -41,7 +41,9 @@ figure on a path through them is an estimate. The flow's own gates at each stage
 | Flat timing across the slices | setup and hold >= 0 at SS and FF, both modes | passes: func at SS +19.6 ps (out of the slices; +22.9 ps into them), hold +9.8 ps at FF inside the slices; func FF, shift SS and FF pass | `make flat-timing` | a905790 |
 | Setup uncertainty | 38 ps | 38 ps in every SDC | constraints/ | |
 | Hold uncertainty | 5 ps (B0: 10 ps) | 5 ps in every SDC | constraints/ | |
-| Max transition | 120 ps (B0: 90 ps data, 70 ps clock) | slice: none over 120 ps; top: none over 120 ps at SS in the flow's report (no sign-off run); B0 slice: no data pin over 90 ps, 1 clock pin at 73.7 ps (tag SRAM clock); B0 top: not built, its ECO's front half on an A0 copy leaves 2 data pins over 90 ps and the `core_clk` port net at 85.4 ps | flow reports, `make slice-b0-check`, eco-b0.rst | a905790 |
+| Max transition | 120 ps (B0: 90 ps data, 70 ps clock) | slice: none over 120 ps at sign-off; top: none over 120 ps at sign-off (worst 112.3 ps at SS); B0 slice: no data pin over 90 ps, 1 clock pin at 73.7 ps (tag SRAM clock); B0 top: 43 data pins over 90 ps (worst 109.8 ps), the `core_clk` port and first spine buffer at 87 to 89 ps | sign-off's electrical check, `make slice-b0-check`, `make cluster-b0-check` | 98b4bd5, a905790 (B0 top with b4c9034) |
+| B0 sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS (hold +4.9 ps with 10 ps uncertainty, 95 cells changed); top: SIGNOFF OPEN, every check passes but the data transition (39 pins over 90 ps at SS), setup +17.7 ps, hold +15.8 ps, 1,352 of 54,284 cells changed (goal at most 1,628), equivalent to the A0 netlist | `signoff run signoff/tlb_slice_b0.toml -j 3 --record`, `signoff run signoff/tlb_cluster_b0.toml -j 8 --record` | 98b4bd5 (slice), a905790 with b4c9034 (top) |
+| B0 flat timing | setup and hold >= 0 at SS and FF, both modes, 10 ps hold uncertainty | passes: setup +13.2 ps at SS into the slices, hold +4.9 ps at FF inside the slices | `make flat-timing-b0` | b4c9034 |
 | Port budgets | SM request 550 ps, wake 500 ps, PA 625 ps, walker and fault 450 ps, register port 2 ns | as given, in the top's SDC | constraints/ | |
 | VA to PA on a hit | at most 5 cycles | 3 | bench, `+test=workload` | 1bd2b19 |
 | Fill broadcast to wake | at most 4 cycles | 4 (3 for warps waiting in the table, 4 for misses that meet the fill in flight), over all 11 bench runs; walker response to wake 5 | `make wake`; bench | 1bd2b19 |
@@ -93,13 +95,20 @@ runs/flat-timing.rst):
 - The clock spine spreads the band's flops over 95.4 ps at SS on the tree's estimate, against the aim of 60 ps. The
   taps whose bank lookup gate took delay buffers for its late enable (0, 1, 6 and 7) arrive 36 to 64 ps after their
   slices.
-- B0: the slice's ECO is routed (95 of 38,121 instances, 0.25%). It leaves one clock pin at 73.7 ps at SS, the
-  clock of a tag SRAM on a leaf whose buffer is at its largest size, so `make slice-b0-check` fails. Its sign-off
-  run failed only on the frozen table's stale names, since corrected; the whole run again ended with SIGNOFF PASS (`-j 3 --record`), while the project's own clock check still fails. The top's B0 ECO is
-  written and its front half ran on a copy of the A0 top before the A0 ECO stages (2.65% of 54,093 cells, 2 data
-  pins left over 90 ps), but it has not run on the routed A0 top. The top's `core_clk` port net reads 85.4 ps at
-  SS, set by the SDC's BUFx2 driving cell and 68 um of wire to the spine's first buffer, which no in-place resize
-  brings under 70 ps. The hand-off target (`make handoff`) has not been run whole.
+- B0, slice: the ECO is routed (95 of 38,121 instances, 0.25%) and its sign-off run ended SIGNOFF PASS
+  (`-j 3 --record`), but it leaves one clock pin at 73.7 ps at SS, the clock of a tag SRAM on a leaf whose buffer is
+  at its largest size, so `make slice-b0-check` fails.
+- B0, top: the ECO's three passes ran on the routed A0 top of commit a905790 (1,352 of 54,284 cells changed,
+  2.49%; setup +14.5 ps, hold +42.0 ps at SS and +15.8 ps at FF with 10 ps of hold uncertainty). They leave 43
+  data pins over 90 ps on 11 nets (worst 109.8 ps; 31 on one 53-load net that the second pass split only once),
+  and the `core_clk` port with the spine's first buffer at 87 to 89 ps: the port's BUFx2 driver drives 68 um of
+  wire to that buffer, which only a buffer at the port in the A0 spine can shorten. `make cluster-b0-check` fails
+  on both (runs/eco-b0.rst). Its sign-off run ended SIGNOFF OPEN: every check passed (equivalence with the A0
+  netlist, frozen, drc, lvs, setup +17.7 ps, hold +15.8 ps, 1,352 cells changed against the goal of 1,628) but the
+  data transition, open in signoff/pending (39 pins over 90 ps at SS, 29 at TT, 24 at FF). Flat timing of both B0
+  netlists under the B0 constraints passes in every mode and corner (`make flat-timing-b0`: setup +13.2 ps at SS,
+  hold +4.9 ps at FF inside the slices).
+- `make handoff` ran whole on the current builds (A0 and B0, 18 files each, with manifests).
 - The scan shift simulation never lowers `scan_en`, so capture is not simulated.
 - One of the top's control mutants survives: the reset of a slice's second request register (`req1_valid` in
   `u_slice4`) held off. `make mutant-proofs` proves by k-induction that the request stage and this mutant are equal
@@ -112,8 +121,8 @@ runs/flat-timing.rst):
   specification does not state. The test of a stale L2 hit relies on the broadcast being saturated to hold the hit
   back, and its failing copy was seen to fail at one seed only.
 - The fill broadcast to wake check (`make wake`) runs on RTL only.
-- `make signoff` has not been run from a clean checkout in one invocation; each of its steps has run through the
-  same make targets.
+- `make signoff` (now with B0) and `make release` have not been run from a clean checkout in one invocation; the
+  steps of `make signoff` have each run through the same make targets, and `make release`'s release runs have not.
 
 ## Documents
 
@@ -149,15 +158,16 @@ placed slice's views.
 | `make slice-signoff` | the slice's whole sign-off run, about 25 minutes |
 | `make cluster-cts`, `make cluster-grt`, `make cluster-route`, `make cluster-eco`, `make cluster-slew`, `make cluster-vt`, `make cluster-gds` | the top's back end, about 1.5 hours to its detailed route, another hour for each of the two ECO stages' routes, on 8 and 12 threads, and a few minutes for the threshold swaps and final |
 | `make slice-b0`, `make slice-b0-check`, `make slice-b0-signoff` | the slice's B0 ECO on its routed A0 database (about 3 hours on 3 threads), its transition and hold check, and its B0 sign-off run |
-| `make cluster-b0`, `make cluster-b0-check`, `make cluster-b0-signoff` | the top's B0 ECO on its routed A0 database and the B0 slice's views, its check and sign-off run (not yet run) |
-| `make handoff` | the A0 and B0 hand-off views of both levels in build/handoff/, with a manifest (`handoff-a0` and `handoff-b0` copy only; not yet run whole) |
+| `make cluster-b0`, `make cluster-b0-check`, `make cluster-b0-signoff` | the top's B0 ECO on its routed A0 database and the B0 slice's views (three passes, about 2.5 hours on 12 threads), its check and sign-off run |
+| `make handoff` | the A0 and B0 hand-off views of both levels in build/handoff/, with a manifest (`handoff-a0` and `handoff-b0` copy only) |
 | `make slice-scan-sim`, `make cluster-scan-sim` | the scan shift simulation through every chain of a level |
 | `make flat-timing`, `make targets` | flat timing across the hierarchy and the targets that sign-off does not measure |
 | `make wake` | the fill broadcast to wake latency over every bench run, with a monitor at the slices' broadcast pins (in CI) |
 | `make b0-margin` | the B0 stepping's transition and hold misses of both routed levels against its 3% change limit |
 | `make cluster-wire-rc` | the top's wire estimate fitted again to the current routed build (flow/tlb_cluster/wire_rc.tcl) |
 | `make slice-picture`, `make cluster-picture` | the layout pictures of the routed levels |
-| `make signoff` | both levels from RTL to GDS, both sign-off runs and the checks above |
+| `make signoff` | both levels from RTL to GDS in A0 and B0, the four sign-off runs and the checks above for both revisions |
+| `make release` | `make signoff`, then `signoff run --release` on the four configurations |
 
 Each flow stage saves a database under `build/` and is stamped with a hash of its inputs, so it reruns only when
 the content of what it reads has changed.
