@@ -9,7 +9,9 @@ built on ASAP7 at 800 MHz with 64 SRAMs. Both levels are routed, the slice at it
 off (SIGNOFF PASS, rebuilt from an empty build folder at commit 98b4bd5). The top, rebuilt at commit a905790, passed
 every check of its sign-off run that judges the design (setup +25.0 ps, hold +20.4 ps, no data pin over 120 ps,
 drc, lvs, IR drop); the run ended SIGNOFF FAIL only on two stale pending rows, since removed, and has not been
-repeated without them, so the top is not yet signed off. Flat timing passes in every mode and corner.
+repeated without them, so the top is not yet signed off. Flat timing passes in every mode and corner. In B0 the
+slice is signed off and the top's sign-off run is open on 39 data pins over 90 ps; each level's own B0 check also
+fails on clock pins over 70 ps (one at the slice, the `core_clk` port net at the top).
 
 ![Routed cluster](doc/images/cluster_routed.png)
 
@@ -73,18 +75,18 @@ routed slice is at 54.3% there, and its sign-off holds the outline as goals.
 
 ## What is open
 
-The top is not signed off. The machine's build folder was empty at the start of the last session, so both levels
-were rebuilt from the committed files (`make slice-gds slice-abstract`, then `make cluster-gds` at commit a905790,
-5 hours 10 minutes in all). That build has had no top sign-off run, which takes about 75 minutes and 22 GB alone
-on the machine. Its own reports and the project's flat timing show no miss (runs/cluster-closure.rst,
-runs/flat-timing.rst):
+The top is not signed off. Both levels were rebuilt from the committed files (`make slice-gds slice-abstract`, then
+`make cluster-gds` at commit a905790, 5 hours 10 minutes in all). The top's sign-off run on that build
+(`-j 8 --record`, 73 minutes, about 22 GB, alone on the machine) passed every check that judges the design and
+ended SIGNOFF FAIL only because the two electrical pending rows of the build of b0e5f70 found nothing to hold
+(runs/cluster-closure.rst):
 
-- Setup +22.8 ps at SS, hold +46.6 ps at SS and +20.4 ps at FF, no data pin over 120 ps at SS, in the flow's
-  report. The new stage `5_6_vt` swapped the 6 drivers of the 7 pins over 110 ps to SLVT and found no path into a
-  slice under its margin.
-- Flat timing passes at SS and FF in both modes (+19.6 ps setup at SS, out of the slices, +22.9 ps into them; hold +9.8 ps at FF, inside the slices).
-- signoff/pending still holds the electrical rows of the last sign-off run, on the build of b0e5f70, until a run
-  on this build judges them. The flat timing row was taken out.
+- Setup +25.0 ps at SS (a crossbar request), hold +46.6 ps at SS and +20.4 ps at FF, worst data transition
+  112.3 ps, clock slew 28.9 ps at TT, IR drop 1.37%, drc and lvs clean.
+- The two stale rows were removed; a whole run without them has not been made, so the verdict stays FAIL until
+  one is.
+- Flat timing passes at SS and FF in both modes (+19.6 ps setup at SS, out of the slices, +22.9 ps into them; hold
+  +9.8 ps at FF, inside the slices), run again with the sign-off report beside it.
 - The ECO stages' `repair_design` runs with no parasitics source, so new and changed nets read no wire
   (OpenROAD's EST-0027 fallback) and come out of the route slower than repaired. The clock pin counts of the ECO
   stages' reports set a `-clock_path` limit that the timer does not apply, so they are no measurement. Both are
