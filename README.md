@@ -117,6 +117,8 @@ ended SIGNOFF FAIL only because the two electrical pending rows of the build of 
   at every output while `rst_n` is high, after resets of at least two edges (the bench's shortest reset reaches
   the slice as four). In the first edge of a later reset the mutant's `req1_valid` can still be 1, and it reaches
   `req1_miss` inside the slice. That the slice's registers keep no trace of it is reasoned, not proved.
+- The top's B0 third pass (`eco_b0_vt.tcl`) repeats the second pass's reading of the change list and its count of
+  A0 instances. Moving them into `eco_b0_procs.tcl` changes the second pass's stamp, so it waits for the next B0 run.
 - The slice's ECO stage and the scan stitch scripts of the two levels repeat their session set-up and helper procs.
   Sharing them changes the slice's stage inputs and so its build.
 - The test of the micro-TLB overlap pick assumes that free entries are filled from the lowest, which the
