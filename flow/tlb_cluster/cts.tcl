@@ -156,7 +156,24 @@ foreach entry [lsort -dictionary -index 0 $slice_pins] {
   lappend ordered [lindex $entry 1]
 }
 lassign [$clock_port getFirstPinLocation] found port_x port_y
-slice_branch $port_net $port_x $ordered
+if {!$found} {
+  error "core_clk has no pin location"
+}
+
+# buffer the clock port in the row nearest to its pin
+# Without it the port's driver, the BUFx2 that the limits give, carried the whole wire from the pin to the spine's
+# first buffer: on the routed top of commit a905790 the port and that buffer's input read 87 to 89 ps at SS on 9.6 fF
+# of wire, over B0's 70 ps, and the B0 ECO may not add a clock buffer. The port buffer takes that wire.
+set port_row_y {}
+foreach row [$block getRows] {
+  set row_y [lindex [$row getOrigin] 1]
+  if {$port_row_y eq {} || abs($row_y - $port_y) < abs($port_row_y - $port_y)} {
+    set port_row_y $row_y
+  }
+}
+lassign [clock_buffer_at core_clk_port_buffer $port_net $port_x $port_row_y] port_buffer spine_net
+puts [format "core_clk port buffer at (%.2f, %.2f) um" [ord::dbu_to_microns $port_x] [ord::dbu_to_microns $port_row_y]]
+slice_branch $spine_net $port_x $ordered
 puts "Clock spine: [llength $slice_buffers] branch buffers, [llength $trunk_buffers] repeaters and\
   [dict size $band_taps] taps"
 

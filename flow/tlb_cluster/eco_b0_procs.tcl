@@ -144,3 +144,40 @@ proc stop_before_route {} {
   puts "Saved $::build/${::stage}_unrouted.odb"
   exit
 }
+
+# Read the change list of an earlier B0 pass, which counts against the same allowance, into the caller's changes
+# (added, resized and clock lines by instance) and moved (instances by name), and set its instances (the A0
+# standard cells, without taps, fill, slices and the cells that the ECO added) and change_allowance.
+proc read_b0_changes {path} {
+  upvar changes changes moved moved instances instances change_allowance change_allowance
+  set changes {}
+  set moved {}
+  set file [open $path]
+  foreach line [split [read $file] \n] {
+    if {$line eq ""} {
+      continue
+    }
+    if {![regexp {^(added|resized|clock|moved) (\S+)} $line -> kind name]} {
+      error "unparsed line in [file tail $path]: $line"
+    }
+    if {$kind eq "moved"} {
+      dict set moved $name 1
+    } else {
+      dict set changes $name $line
+    }
+  }
+  close $file
+  set instances 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]] && ![$master isBlock]} {
+      incr instances
+    }
+  }
+  dict for {name line} $changes {
+    if {[string match "added *" $line]} {
+      incr instances -1
+    }
+  }
+  set change_allowance [expr {int(floor($::change_limit * $instances))}]
+}

@@ -23,10 +23,14 @@ source [file join [file dirname [info script]] eco_procs.tcl]
 # apply the B0 hold uncertainty on top of the A0 constraints, as the ECO does
 apply_b0_hold_uncertainty
 
-# transition above which a net is mended
-# The ECO repaired to 85 ps on the placement estimate of its new wires. On the extracted route a net is mended
-# from 87 ps, which leaves room for the scatter of a second route.
-set mend_limit 87
+# transitions above which a net is mended
+# The ECO repaired to 85 ps on the placement estimate of its new wires, and each full route moves the transitions of
+# nets both ways: on the B0 top of commit a905790 the second pass's estimate left no pin over 90 ps and its route 59
+# on 18 nets, up to 118 ps. So the drivers of nets over swap_limit are swapped to SLVT, worst net first, as long as
+# the change allowance lasts less a reserve for the third pass, and the nets still over split_limit are split.
+set swap_limit 82
+set split_limit 87
+set change_reserve 30
 
 # Return the nets with a data pin over a transition limit, as database nets by name.
 proc nets_over {limit} {
@@ -37,7 +41,10 @@ proc nets_over {limit} {
     if {$db_net eq "NULL" || $db_net eq ""} {
       error "no database net at $name"
     }
-    dict set nets [$db_net getName] [list $db_net $net]
+    set key [$db_net getName]
+    if {![dict exists $nets $key] || [lindex [dict get $nets $key] 2] < $slew} {
+      dict set nets $key [list $db_net $net $slew]
+    }
   }
   return $nets
 }
@@ -46,36 +53,7 @@ proc nets_over {limit} {
 b0_figures before
 
 # read the ECO's changes, which count against the same allowance
-set changes {}
-set moved {}
-set file [open $reports/eco_b0_changes.txt]
-foreach line [split [read $file] \n] {
-  if {$line eq ""} {
-    continue
-  }
-  if {![regexp {^(added|resized|clock|moved) (\S+)} $line -> kind name]} {
-    error "unparsed line in eco_b0_changes.txt: $line"
-  }
-  if {$kind eq "moved"} {
-    dict set moved $name 1
-  } else {
-    dict set changes $name $line
-  }
-}
-close $file
-set instances 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]] && ![$master isBlock]} {
-    incr instances
-  }
-}
-dict for {name line} $changes {
-  if {[string match "added *" $line]} {
-    incr instances -1
-  }
-}
-set change_allowance [expr {int(floor($change_limit * $instances))}]
+read_b0_changes $reports/eco_b0_changes.txt
 set masters {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [$inst getMaster]
@@ -83,15 +61,25 @@ foreach inst [$block getInsts] {
 set origins [cell_origins]
 set pins_before [net_pins]
 
-# list the data nets with a pin over the limit at SS
-set nets [nets_over $mend_limit]
-note "[dict size $nets] data nets with a pin over $mend_limit ps at SS"
+# list the data nets with a pin over the swap limit at SS, worst first
+set nets [nets_over $swap_limit]
+set order [lsort -real -decreasing -stride 2 -index {1 2} $nets]
+note "[dict size $nets] data nets with a pin over $swap_limit ps at SS"
 
-# swap each such net's driver to SLVT
+# swap each such net's driver to SLVT while the allowance lasts
 # The flavors of a cell share their footprint, pins and metal, so the net keeps its wires. Flops and clock gates
-# belong to the frozen clock tree and keep their masters.
+# belong to the frozen clock tree and keep their masters. A driver that the ECO changed already costs no more.
+set changed_before 0
+dict for {name line} $changes {
+  if {[regexp {^(added|resized|clock) } $line]} {
+    incr changed_before
+  }
+}
+set swap_room [expr {$change_allowance - $changed_before - $change_reserve}]
 set swapped 0
-dict for {name objects} $nets {
+set swap_cost 0
+set swaps_left_out 0
+foreach {name objects} $order {
   set db_net [lindex $objects 0]
   foreach iterm [$db_net getITerms] {
     if {![$iterm isOutputSignal]} {
@@ -102,14 +90,21 @@ dict for {name objects} $nets {
     if {[regexp {^(DFF|SDF|ICG)} $master_name] || ![regexp {^(.*_ASAP7_75t_)(L|R)$} $master_name -> prefix]} {
       continue
     }
+    set cost [expr {[dict exists $changes [$inst getName]] ? 0 : 1}]
+    if {$swap_cost + $cost > $swap_room && [lindex $objects 2] <= $split_limit} {
+      incr swaps_left_out
+      continue
+    }
     set master [[ord::get_db] findMaster ${prefix}SL]
     if {$master eq "NULL" || ![$inst swapMaster $master]} {
       error "cannot swap [$inst getName] to ${prefix}SL"
     }
     incr swapped
+    incr swap_cost $cost
   }
 }
-note "$swapped drivers swapped to SLVT"
+note "$swapped drivers swapped to SLVT ($swap_cost new changes, $swap_room allowed before the splits), \
+  $swaps_left_out under $split_limit ps left out for the allowance"
 
 # Return the centre of an instance pin or a port, in database units.
 proc pin_centre {object} {
@@ -117,9 +112,14 @@ proc pin_centre {object} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# split the nets still over the limit at the middle between the driver and its loads
-set left [nets_over $mend_limit]
+# split the nets still over the limit
+# A net with at most split_group loads takes one buffer at the middle between its driver and its loads. A larger net
+# takes one buffer under each group of at most split_group loads, its loads taken in order along the longer side of
+# their box: on the B0 top of commit a905790 one buffer at the middle of a 53-load net in u_bank_arbiter5 left 31 of
+# its pins over 90 ps.
+set left [nets_over $split_limit]
 set buffer_cell BUFx6f_ASAP7_75t_L
+set split_group 12
 set units [$block getDbUnitsPerMicron]
 if {[dict size $left]} {
   set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -129,6 +129,8 @@ if {[dict size $left]} {
   global_route -start_incremental
   est::set_parasitics_src placement
 }
+set split_buffers 0
+set splits_left_out 0
 dict for {name objects} $left {
   lassign $objects db_net net
   set driver {}
@@ -150,23 +152,58 @@ dict for {name objects} $left {
   if {[llength $driver] != 1 || ![llength $loads]} {
     error "net $name has [llength $driver] drivers and [llength $loads] loads"
   }
-  set load_x 0
-  set load_y 0
-  foreach point $loads {
-    set load_x [expr {$load_x + [lindex $point 0]}]
-    set load_y [expr {$load_y + [lindex $point 1]}]
+  set cost [expr {[llength $loads] <= $split_group ? 1 : int(ceil([llength $loads] / double($split_group)))}]
+  if {$changed_before + $swap_cost + $split_buffers + $cost > $change_allowance - $change_reserve / 3} {
+    note "net $name left unsplit: $cost more cells would pass the allowance"
+    incr splits_left_out
+    continue
   }
-  lassign [lindex $driver 0] driver_x driver_y
-  set x [expr {($driver_x + $load_x / [llength $loads]) / 2.0 / $units}]
-  set y [expr {($driver_y + $load_y / [llength $loads]) / 2.0 / $units}]
   set before [llength [$block getInsts]]
-  insert_buffer -buffer_cell $buffer_cell -net $net -location [list $x $y] \
-    -buffer_name eco_b0_split -net_name eco_b0_split_net
-  if {[llength [$block getInsts]] != $before + 1} {
-    error "no buffer inserted on net $name"
+  if {[llength $loads] <= $split_group} {
+    lassign [split_location $driver $loads $units] x y
+    insert_buffer -buffer_cell $buffer_cell -net $net -location [list $x $y] \
+      -buffer_name eco_b0_split -net_name eco_b0_split_net
+    set added 1
+  } else {
+    # the instance pins among the loads, in order along the longer side of their box; a port stays on the net
+    set sinks {}
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      if {!$found} {
+        error "no location for load [get_full_name $pin] of net $name"
+      }
+      lappend sinks [list $x $y $pin]
+    }
+    set xs [lmap sink $sinks {lindex $sink 0}]
+    set ys [lmap sink $sinks {lindex $sink 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sinks [lsort -integer -index $axis $sinks]
+    set groups [expr {int(ceil([llength $sinks] / double($split_group)))}]
+    set size [expr {int(ceil([llength $sinks] / double($groups)))}]
+    set added 0
+    for {set first 0} {$first < [llength $sinks]} {incr first $size} {
+      set group [lrange $sinks $first [expr {$first + $size - 1}]]
+      set sx 0.0
+      set sy 0.0
+      foreach sink $group {
+        set sx [expr {$sx + [lindex $sink 0]}]
+        set sy [expr {$sy + [lindex $sink 1]}]
+      }
+      set n [llength $group]
+      insert_buffer -buffer_cell $buffer_cell -net $net -load_pins [lmap sink $group {lindex $sink 2}] \
+        -location [list [expr {$sx / $n / $units}] [expr {$sy / $n / $units}]] \
+        -buffer_name eco_b0_split -net_name eco_b0_split_net
+      incr added
+    }
+    note "net $name: [llength $loads] loads split under $added buffers"
   }
+  if {[llength [$block getInsts]] != $before + $added} {
+    error "net $name: [expr {[llength [$block getInsts]] - $before}] buffers inserted, not $added"
+  }
+  incr split_buffers $added
 }
-note "[dict size $left] nets split with $buffer_cell"
+note "[expr {[dict size $left] - $splits_left_out}] nets split with $split_buffers $buffer_cell, $splits_left_out left"
 
 # mend hold with scan_en free, if the swaps took it under the margin
 # Delay cells need a route, so they are added only when splits make one necessary.

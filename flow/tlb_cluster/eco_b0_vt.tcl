@@ -30,36 +30,7 @@ b0_figures before
 set hold_before [expr {min([worst_slack -min -scene ss], [worst_slack -min -scene ff])}]
 
 # read the changes of both passes, which count against the same allowance
-set changes {}
-set moved {}
-set file [open $reports/eco_b0_slew_changes.txt]
-foreach line [split [read $file] \n] {
-  if {$line eq ""} {
-    continue
-  }
-  if {![regexp {^(added|resized|clock|moved) (\S+)} $line -> kind name]} {
-    error "unparsed line in eco_b0_slew_changes.txt: $line"
-  }
-  if {$kind eq "moved"} {
-    dict set moved $name 1
-  } else {
-    dict set changes $name $line
-  }
-}
-close $file
-set instances 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]] && ![$master isBlock]} {
-    incr instances
-  }
-}
-dict for {name line} $changes {
-  if {[string match "added *" $line]} {
-    incr instances -1
-  }
-}
-set change_allowance [expr {int(floor($change_limit * $instances))}]
+read_b0_changes $reports/eco_b0_slew_changes.txt
 
 # Swap the driver of each data pin over the limit to SLVT, in up to three rounds, since a faster driver can raise
 # the transition at its own input pins a little. Flops and clock gates belong to the frozen clock tree and keep

@@ -182,3 +182,17 @@ proc route_again {} {
   write_db $::build/$::stage.odb
   puts "Saved $::build/$::stage.odb"
 }
+
+# Return the point in microns halfway between a net's driver and the centre of its loads, each given as a list of
+# x y pairs in database units.
+proc split_location {driver loads units} {
+  set load_x 0
+  set load_y 0
+  foreach point $loads {
+    set load_x [expr {$load_x + [lindex $point 0]}]
+    set load_y [expr {$load_y + [lindex $point 1]}]
+  }
+  lassign [lindex $driver 0] driver_x driver_y
+  return [list [expr {($driver_x + $load_x / [llength $loads]) / 2.0 / $units}] \
+    [expr {($driver_y + $load_y / [llength $loads]) / 2.0 / $units}]]
+}

@@ -96,15 +96,7 @@ dict for {name objects} $nets {
   if {[llength $driver] != 1 || ![llength $loads]} {
     error "net $name has [llength $driver] drivers and [llength $loads] loads"
   }
-  set load_x 0
-  set load_y 0
-  foreach point $loads {
-    set load_x [expr {$load_x + [lindex $point 0]}]
-    set load_y [expr {$load_y + [lindex $point 1]}]
-  }
-  lassign [lindex $driver 0] driver_x driver_y
-  set x [expr {($driver_x + $load_x / [llength $loads]) / 2.0 / $units}]
-  set y [expr {($driver_y + $load_y / [llength $loads]) / 2.0 / $units}]
+  lassign [split_location $driver $loads $units] x y
   set before [llength [$block getInsts]]
   insert_buffer -buffer_cell $buffer_cell -net $net -location [list $x $y] -buffer_name eco_slew \
     -net_name eco_slew_net
