@@ -419,4 +419,19 @@ Static IR drop                   1.37% VDD, 1.36% VSS (at most 2.25%)
 Power at TT                      424.0 mW
 ================================ ==================================================================
 
-The two rows were taken out of ``signoff/pending``. A whole run with the rows gone has not been made yet.
+The two rows were taken out of ``signoff/pending``, and the same command ran again on the same build, alone on
+the machine for its first 52 minutes and beside the top's clock tree and global route and the slice's B0 route after
+that (78 minutes in all). It ended ``SIGNOFF PASS``, and its 16 recorded figures in ``runs/signoff.csv`` came out
+equal to those of the first run:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 3342 s
+   PASS  slack        39 of 39 items passed, 3342 s
+   PASS  drc          3 of 3 items passed, 4690 s
+   PASS  routing      6 of 6 items passed, 4698 s
+   SIGNOFF PASS tlb_cluster: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+So the A0 top of the build of commit a905790 is signed off. It was not made by one ``make signoff`` from an empty
+build folder: the slice, the top and the sign-off run came from separate make targets over two sessions, on build
+folders kept between them.

@@ -6,10 +6,8 @@ hardened slice (`tlb_slice`, placed eight times as `u_slice0` to `u_slice7`) wit
 band south of the slices joins them with a crossbar for misses, broadcasts fills, faults, invalidations and replays
 to every slice in one order, and talks to the page walker, the fault handler and a register port. The design is
 built on ASAP7 at 800 MHz with 64 SRAMs. Both levels are routed, the slice at its fixed outline. The slice is signed
-off (SIGNOFF PASS, rebuilt from an empty build folder at commit 98b4bd5). The top, rebuilt at commit a905790, passed
-every check of its sign-off run that judges the design (setup +25.0 ps, hold +20.4 ps, no data pin over 120 ps,
-drc, lvs, IR drop); the run ended SIGNOFF FAIL only on two stale pending rows, since removed, and has not been
-repeated without them, so the top is not yet signed off. Flat timing passes in every mode and corner. In B0 the
+off (SIGNOFF PASS, rebuilt from an empty build folder at commit 98b4bd5). The top, rebuilt at commit a905790, is signed off
+(SIGNOFF PASS: setup +25.0 ps, hold +20.4 ps, no data pin over 120 ps, drc, lvs, IR drop). Flat timing passes in every mode and corner. In B0 the
 slice is signed off and the top's sign-off run is open on 39 data pins over 90 ps; each level's own B0 check also
 fails on clock pins over 70 ps (one at the slice, the `core_clk` port net at the top).
 
@@ -37,7 +35,7 @@ figure on a path through them is an estimate. The flow's own gates at each stage
 | Item | Target | Measured | Run | Commit |
 |---|---|---|---|---|
 | Slice sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass, 6 not applicable, the outline's goals among them | `signoff run signoff/tlb_slice.toml -j 2 --record` | slice rebuilt at 98b4bd5 |
-| Top sign-off | SIGNOFF PASS | every design check passes (28 checks); the run ended SIGNOFF FAIL on two stale pending rows of the old build's transition miss, since removed; no whole run without them yet | `signoff run signoff/tlb_cluster.toml -j 8 --record` | a905790 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, 5 not applicable | `signoff run signoff/tlb_cluster.toml -j 8 --record` | a905790 |
 | Setup at SS, both modes | WNS >= 0 | slice +10.3 ps, top +25.0 ps (a crossbar request, `u_slice0/miss_vpn[4]` into `u_bank_arbiter7`), at sign-off | sign-off's slack check | 98b4bd5 (slice), a905790 (top) |
 | Hold at SS and FF, both modes | WNS >= 0 | slice +9.8 ps at sign-off; top +46.6 ps at SS, +20.4 ps at FF at sign-off | sign-off's slack check | 98b4bd5, a905790 |
 | Flat timing across the slices | setup and hold >= 0 at SS and FF, both modes | passes: func at SS +19.6 ps (out of the slices; +22.9 ps into them), hold +9.8 ps at FF inside the slices; func FF, shift SS and FF pass | `make flat-timing` | a905790 |
@@ -75,16 +73,20 @@ routed slice is at 54.3% there, and its sign-off holds the outline as goals.
 
 ## What is open
 
-The top is not signed off. Both levels were rebuilt from the committed files (`make slice-gds slice-abstract`, then
-`make cluster-gds` at commit a905790, 5 hours 10 minutes in all). The top's sign-off run on that build
-(`-j 8 --record`, 73 minutes, about 22 GB, alone on the machine) passed every check that judges the design and
-ended SIGNOFF FAIL only because the two electrical pending rows of the build of b0e5f70 found nothing to hold
-(runs/cluster-closure.rst):
+Both levels were rebuilt from the committed files (`make slice-gds slice-abstract`, then `make cluster-gds` at
+commit a905790, 5 hours 10 minutes in all), and both are signed off in A0. The top's sign-off run on that build
+(`-j 8 --record`, 78 minutes, about 22 GB) ended SIGNOFF PASS once the two stale pending rows of the build of
+b0e5f70 were removed (runs/cluster-closure.rst):
 
 - Setup +25.0 ps at SS (a crossbar request), hold +46.6 ps at SS and +20.4 ps at FF, worst data transition
   112.3 ps, clock slew 28.9 ps at TT, IR drop 1.37%, drc and lvs clean.
-- The two stale rows were removed; a whole run without them has not been made, so the verdict stays FAIL until
-  one is.
+- The flow at this commit differs from the one that built the figures above, for B0, and has not yet been run
+  through: the top's clock tree buffers the `core_clk` port in the row beside its pin
+  (`flow/tlb_cluster/cts.tcl`), the slice's B0 ECO routes the eight clock nets that reach SRAM clock pins at twice
+  the width on M4 to M7 (`flow/tlb_slice/eco_b0.tcl`), and the top's B0 second pass swaps drivers from 82 ps
+  within the change allowance and splits a net of more than 12 loads under one buffer per group of loads
+  (`flow/tlb_cluster/eco_b0_slew.tcl`). Until the two levels are rebuilt with them, the A0 and B0 figures in this
+  file come from the builds named beside them.
 - Flat timing passes at SS and FF in both modes (+19.6 ps setup at SS, out of the slices, +22.9 ps into them; hold
   +9.8 ps at FF, inside the slices), run again with the sign-off report beside it.
 - The ECO stages' `repair_design` runs with no parasitics source, so new and changed nets read no wire
@@ -117,8 +119,6 @@ ended SIGNOFF FAIL only because the two electrical pending rows of the build of 
   at every output while `rst_n` is high, after resets of at least two edges (the bench's shortest reset reaches
   the slice as four). In the first edge of a later reset the mutant's `req1_valid` can still be 1, and it reaches
   `req1_miss` inside the slice. That the slice's registers keep no trace of it is reasoned, not proved.
-- The top's B0 third pass (`eco_b0_vt.tcl`) repeats the second pass's reading of the change list and its count of
-  A0 instances. Moving them into `eco_b0_procs.tcl` changes the second pass's stamp, so it waits for the next B0 run.
 - The slice's ECO stage and the scan stitch scripts of the two levels repeat their session set-up and helper procs.
   Sharing them changes the slice's stage inputs and so its build.
 - The test of the micro-TLB overlap pick assumes that free entries are filled from the lowest, which the
