@@ -346,35 +346,6 @@ proc destroy_wires {net} {
   }
 }
 
-# twice the width on the clock nets that reach an SRAM's clock pin
-# Each SRAM's clock pin loads 25 fF. On the routed B0 slice of commit 98b4bd5 the tag SRAM's pin at the end of 58 um
-# of leaf wire (1.15 kOhm in the extraction, half of it the M4 run into the pin) read 73.7 ps at SS with the largest
-# buffer driving the leaf. Twice the width on M4 to M7 halves the wire's resistance; the spacing is each layer's own.
-# The tree's topology and its buffers stay as they are; only these nets' wires change, in the route below.
-set ndr_widths {}
-set ndr_spacings {}
-foreach layer {M4 M5 M6 M7} {
-  set tech_layer [[[ord::get_db] getTech] findLayer $layer]
-  lappend ndr_widths $layer [ord::dbu_to_microns [expr {2 * [$tech_layer getWidth]}]]
-  lappend ndr_spacings $layer [ord::dbu_to_microns [$tech_layer getSpacing]]
-}
-create_ndr -name sram_clock_2w -width $ndr_widths -spacing $ndr_spacings
-set sram_clock_nets {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    foreach iterm [$inst getITerms] {
-      if {[[$iterm getMTerm] getName] eq "clk" && [$iterm getNet] ne "NULL"} {
-        dict set sram_clock_nets [[$iterm getNet] getName] 1
-      }
-    }
-  }
-}
-foreach name [dict keys $sram_clock_nets] {
-  assign_ndr -ndr sram_clock_2w -net $name
-}
-lappend summary "[dict size $sram_clock_nets] SRAM clock nets routed at twice the width ($ndr_widths)"
-puts [lindex $summary end]
-
 # take the wires off every net whose pins changed, or that reaches a new, resized or moved cell
 set pins_after [net_pins]
 set rerouted {}
