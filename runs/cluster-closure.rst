@@ -435,3 +435,29 @@ equal to those of the first run:
 So the A0 top of the build of commit a905790 is signed off. It was not made by one ``make signoff`` from an empty
 build folder: the slice, the top and the sign-off run came from separate make targets over two sessions, on build
 folders kept between them.
+
+Top rebuilt with a buffer at the clock port
+-------------------------------------------
+
+The B0 check read the ``core_clk`` port and the spine's first buffer at 87 to 89 ps at SS on the top of commit
+a905790: the BUFx2 that the limits give every input drove the whole 68 um from the pin to that buffer, and the
+frozen B0 ECO may not add a clock buffer. ``flow/tlb_cluster/cts.tcl`` of commit a14fd8c puts a clock buffer
+(``core_clk_port_buffer``) in the row nearest to the pin, at (481.88, 1.08) um, ahead of the spine. ``make
+cluster-gds`` rebuilt the top from the clock tree on (the stages before it kept their content stamps), with the
+detailed routes on 12 threads; from the clock tree to the GDS it took 4 hours 34 minutes, beside the top's A0
+sign-off run and the slice's B0 route.
+
+=========================================  ======================  ======================
+Figure (flow's own reports, worst hold      a905790                 a14fd8c, port buffer
+of SS and FF)
+=========================================  ======================  ======================
+Global route: overflow, setup at SS        not recorded            0, +20.3 ps
+Detailed route: setup at SS, hold          +11.5 ps, +19.8 ps      +13.2 ps, +19.4 ps
+Final: setup at SS, hold                   +22.8 ps, +20.4 ps      +11.7 ps, +18.7 ps
+Band skew at SS, routed (clock report)     not read here           121.4 ps
+=========================================  ======================  ======================
+
+The final report's crossbar lines: requests +25.6 ps and grants +34.4 ps at SS. The band's skew at SS is 121.4
+ps, against the 60 ps aim; taps 0, 1 and 7 spread most (66.5, 66.3 and 88.1 ps). Neither a sign-off run nor a
+clock-pin count of this build was made in this session, so whether the port buffer brings the port net under 70 ps
+is not yet measured, and the A0 figures of the README stay those of a905790.

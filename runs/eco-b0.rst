@@ -97,6 +97,19 @@ What failed or was not checked
   means; none has been tried.
 - The command's clock transition bar is at the typical corner, so the 70 ps at SS stands on the project's script
   alone.
+
+Twice the width on the SRAM clock nets (failed)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the extraction of the B0 slice, the path from ``clkbuf_leaf_44_core_clk`` (BUFx24) to the tag SRAM's clock pin
+is 1.15 kOhm of wire, 582 Ohm of it the M4 run into the pin, and the pin loads 25 fF (the SRAM's Liberty). Commit
+a14fd8c gave the eight clock nets that reach SRAM clock pins a rule of twice the width on M4 to M7 (0.048 um on M4
+and M5, 0.064 um on M6 and M7, each layer's own spacing) before the slice's full route, which halves their
+resistance. ``make slice-b0-gds slice-b0-abstract`` ran it on 3 threads beside the top's rebuild. The route went
+from 7,248 violations after its first pass to 1,220, 959 and 22, then stayed at 3 from about the 5th pass to the
+56th of 64, and was stopped; no database of it was kept, and the 3 markers were not read. The rule was taken out
+again (commit d9c835c), so the slice's B0 ECO is as before and the pin stays at 73.7 ps. What this leaves: the rule
+on M5 to M7 only, with the M4 run at the default width, or a second leaf buffer for the SRAM in the A0 tree.
 - Hold at TT was not read.
 
 Top

@@ -36,3 +36,7 @@ top with the clock spine and fitted wires,tlb_cluster,final after the ECO (extra
 "top B0 ECO on the routed A0 top, first pass routed",tlb_cluster,B0 ECO (extracted),b4c9034,0.0190,0.0,0.0147,0,0,,eco-b0.rst
 "top B0 ECO, second pass routed",tlb_cluster,B0 transition pass (extracted),b4c9034,0.0145,0.0,0.0158,0,0,,eco-b0.rst
 "top B0 ECO, threshold pass",tlb_cluster,B0 threshold pass (extracted),b4c9034,0.0145,0.0,0.0158,0,0,,eco-b0.rst
+"top with a buffer at the core_clk port",tlb_cluster,global route,a14fd8c,0.0203,0.0,0.0219,0,,,cluster-closure.rst
+"top with a buffer at the core_clk port",tlb_cluster,detailed route (extracted),a14fd8c,0.0132,0.0,0.0194,0,0,,cluster-closure.rst
+"top with a buffer at the core_clk port",tlb_cluster,final (extracted),a14fd8c,0.0117,0.0,0.0187,0,0,,cluster-closure.rst
+"slice B0 ECO with twice the width on the SRAM clock nets (stopped at pass 56)",tlb_slice,B0 ECO detailed route,a14fd8c,,,,,3,,eco-b0.rst

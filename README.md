@@ -80,13 +80,15 @@ b0e5f70 were removed (runs/cluster-closure.rst):
 
 - Setup +25.0 ps at SS (a crossbar request), hold +46.6 ps at SS and +20.4 ps at FF, worst data transition
   112.3 ps, clock slew 28.9 ps at TT, IR drop 1.37%, drc and lvs clean.
-- The flow at this commit differs from the one that built the figures above, for B0, and has not yet been run
-  through: the top's clock tree buffers the `core_clk` port in the row beside its pin
-  (`flow/tlb_cluster/cts.tcl`), the slice's B0 ECO routes the eight clock nets that reach SRAM clock pins at twice
-  the width on M4 to M7 (`flow/tlb_slice/eco_b0.tcl`), and the top's B0 second pass swaps drivers from 82 ps
-  within the change allowance and splits a net of more than 12 loads under one buffer per group of loads
-  (`flow/tlb_cluster/eco_b0_slew.tcl`). Until the two levels are rebuilt with them, the A0 and B0 figures in this
-  file come from the builds named beside them.
+- The flow at this commit differs from the one that built the figures above. The top's clock tree buffers the
+  `core_clk` port in the row beside its pin (`flow/tlb_cluster/cts.tcl`, for the B0 clock transition of the port
+  net), and the top's B0 second pass swaps drivers from 82 ps within the change allowance and splits a net of more
+  than 12 loads under one buffer per group of loads (`flow/tlb_cluster/eco_b0_slew.tcl`). The top was rebuilt with
+  the port buffer from its clock tree on (setup +11.7 ps at SS, hold +18.7 ps at FF in the flow's final report, band
+  skew 121.4 ps at SS; runs/cluster-closure.rst), but has no sign-off run and no clock-pin count yet, and the B0
+  top has not been rebuilt on it, nor has the new second pass run. Until they are, the A0 and B0 top figures in this
+  file come from the builds named beside them. A rule of twice the width on the slice's SRAM clock nets was tried
+  for the tag SRAM's 73.7 ps clock pin; its route stayed at 3 markers and the rule was taken out (runs/eco-b0.rst).
 - Flat timing passes at SS and FF in both modes (+19.6 ps setup at SS, out of the slices, +22.9 ps into them; hold
   +9.8 ps at FF, inside the slices), run again with the sign-off report beside it.
 - The ECO stages' `repair_design` runs with no parasitics source, so new and changed nets read no wire
