@@ -458,6 +458,8 @@ Band skew at SS, routed (clock report)     not read here           121.4 ps
 =========================================  ======================  ======================
 
 The final report's crossbar lines: requests +25.6 ps and grants +34.4 ps at SS. The band's skew at SS is 121.4
-ps, against the 60 ps aim; taps 0, 1 and 7 spread most (66.5, 66.3 and 88.1 ps). Neither a sign-off run nor a
-clock-pin count of this build was made in this session, so whether the port buffer brings the port net under 70 ps
-is not yet measured, and the A0 figures of the README stay those of a905790.
+ps, against the 60 ps aim; taps 0, 1 and 7 spread most (66.5, 66.3 and 88.1 ps). ``make cluster-b0-check`` with
+``CLUSTER_B0_CHECK_ODB`` and ``CLUSTER_B0_CHECK_SPEF`` set to this build's A0 ``6_final`` counted no clock pin over
+70 ps at SS (the top of a905790 had 2, at 87 to 89 ps), 1,307 data pins over 90 ps (worst 110.8 ps; A0 repairs to
+120 ps) and no hold endpoint under 5 ps. No sign-off run of this build was made, so the A0 figures of the README
+stay those of a905790.

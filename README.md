@@ -85,7 +85,7 @@ b0e5f70 were removed (runs/cluster-closure.rst):
   net), and the top's B0 second pass swaps drivers from 82 ps within the change allowance and splits a net of more
   than 12 loads under one buffer per group of loads (`flow/tlb_cluster/eco_b0_slew.tcl`). The top was rebuilt with
   the port buffer from its clock tree on (setup +11.7 ps at SS, hold +18.7 ps at FF in the flow's final report, band
-  skew 121.4 ps at SS; runs/cluster-closure.rst), but has no sign-off run and no clock-pin count yet, and the B0
+  skew 121.4 ps at SS; runs/cluster-closure.rst), and the B0 check on its A0 database counts no clock pin over 70 ps at SS (the port net read 87 to 89 ps before), but it has no sign-off run yet, and the B0
   top has not been rebuilt on it, nor has the new second pass run. Until they are, the A0 and B0 top figures in this
   file come from the builds named beside them. A rule of twice the width on the slice's SRAM clock nets was tried
   for the tag SRAM's 73.7 ps clock pin; its route stayed at 3 markers and the rule was taken out (runs/eco-b0.rst).
