@@ -41,6 +41,7 @@
       "rtl/sync_2ff.sv",
       "rtl/cluster_round_robin.sv",
       "rtl/cluster_bank_arbiter.sv",
+      "rtl/cluster_inval_cover.sv",
       "rtl/cluster_collect_queue.sv",
       "rtl/cluster_collector.sv",
       "rtl/cluster_walk_queue.sv",

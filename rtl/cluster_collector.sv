@@ -21,6 +21,9 @@ module cluster_collector
 
   // invalidation on the broadcast in this cycle
   input  logic                           inval_taken,
+  input  logic [1:0]                     inval_scope,
+  input  logic [CTX_W-1:0]               inval_ctx,
+  input  logic [VPN_W-1:0]               inval_vpn,
 
   // hits to the fill arbiter
   output logic                           hit_valid,
@@ -77,6 +80,9 @@ module cluster_collector
   for (genvar b = 0; b < SLICES; b++) begin : g_bank
     result_t arriving;
     result_t head;
+    result_t stored [COLLECT_DEPTH];
+    logic    arriving_covered;
+    logic [COLLECT_DEPTH-1:0] stored_covered;
 
     assign arriving.hit = bank_rsp_hit[b];
     assign arriving.vpn = bank_rsp_vpn[b];
@@ -88,20 +94,43 @@ module cluster_collector
     assign arriving.perm = bank_rsp_perm[b];
     assign arriving.epoch = bank_rsp_epoch[b];
 
+    // Mark the hits that an invalidation covers stale, the one arriving in its cycle too
+    cluster_inval_cover u_arriving_cover (
+      .inval_scope(inval_scope),
+      .inval_ctx  (inval_ctx),
+      .inval_vpn  (inval_vpn),
+      .ctx        (arriving.ctx),
+      .vpn        (arriving.vpn),
+      .covered    (arriving_covered)
+    );
+
+    for (genvar i = 0; i < COLLECT_DEPTH; i++) begin : g_stored
+      cluster_inval_cover u_stored_cover (
+        .inval_scope(inval_scope),
+        .inval_ctx  (inval_ctx),
+        .inval_vpn  (inval_vpn),
+        .ctx        (stored[i].ctx),
+        .vpn        (stored[i].vpn),
+        .covered    (stored_covered[i])
+      );
+    end
+
     cluster_collect_queue #(
       .WIDTH(RESULT_W)
     ) u_queue (
-      .core_clk  (core_clk),
-      .rst_n     (rst_n),
-      .scan_en   (scan_en),
-      .push      (bank_rsp_valid[b]),
-      .push_data (arriving),
-      .pop       (pop[b]),
-      .mark_stale(inval_taken),
-      .head_valid(head_valid[b]),
-      .head_data (head),
-      .head_stale(head_stale[b]),
-      .credit    (bank_rsp_credit[b])
+      .core_clk     (core_clk),
+      .rst_n        (rst_n),
+      .scan_en      (scan_en),
+      .push         (bank_rsp_valid[b]),
+      .push_data    (arriving),
+      .pop          (pop[b]),
+      .mark_arriving(inval_taken & arriving_covered),
+      .mark_stored  (stored_covered & {COLLECT_DEPTH{inval_taken}}),
+      .head_valid   (head_valid[b]),
+      .head_data    (head),
+      .head_stale   (head_stale[b]),
+      .stored       (stored),
+      .credit       (bank_rsp_credit[b])
     );
 
     assign head_hit[b] = head.hit;

@@ -151,7 +151,8 @@ module cluster_csr_core
 
   assign inval_vpn = {vpn_high, vpn_low};
   assign inval_ctx = command[CTX_W-1:0];
-  assign inval_scope = command[CTX_W+1:CTX_W];
+  // Send scope 3 as scope 0, since the broadcast carries scopes 0 to 2 only
+  assign inval_scope = command[CTX_W+1:CTX_W] == 2'd3 ? SCOPE_ALL : command[CTX_W+1:CTX_W];
   assign inval_size = command[COMMAND_W-1:CTX_W+2];
 
   // Select the read data

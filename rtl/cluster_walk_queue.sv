@@ -33,6 +33,9 @@ module cluster_walk_queue
 
   // invalidation on the broadcast in this cycle
   input  logic                  inval_taken,
+  input  logic [1:0]            inval_scope,
+  input  logic [CTX_W-1:0]      inval_ctx,
+  input  logic [VPN_W-1:0]      inval_vpn,
 
   // response to the fill arbiter
   output logic                  response_slot,
@@ -65,6 +68,7 @@ module cluster_walk_queue
   logic [WALKS-1:0]      valid;
   logic [WALKS-1:0]      issued;
   logic [WALKS-1:0]      stale;
+  logic [WALKS-1:0]      covered;
   logic [WALKS-1:0]      entry_clk;
 
   logic                  incoming_valid;
@@ -175,7 +179,18 @@ module cluster_walk_queue
     assign entry_slice[i] = slice;
   end
 
-  // Mark walks already sent stale at an invalidation
+  // Mark walks already sent stale at an invalidation that covers them
+  for (genvar i = 0; i < WALKS; i++) begin : g_cover
+    cluster_inval_cover u_cover (
+      .inval_scope(inval_scope),
+      .inval_ctx  (inval_ctx),
+      .inval_vpn  (inval_vpn),
+      .ctx        (entry_ctx[i]),
+      .vpn        (entry_vpn[i]),
+      .covered    (covered[i])
+    );
+  end
+
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       valid <= '0;
@@ -184,7 +199,7 @@ module cluster_walk_queue
     end else begin
       valid <= (valid & ~release_entry) | allocate;
       issued <= (issued & ~allocate) | (issue_winner & {WALKS{issue}});
-      stale <= (stale & ~allocate) | (issued & {WALKS{inval_taken}});
+      stale <= (stale & ~allocate) | (issued & covered & {WALKS{inval_taken}});
     end
   end
 
