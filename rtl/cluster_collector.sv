@@ -24,6 +24,7 @@ module cluster_collector
   input  logic [1:0]                     inval_scope,
   input  logic [CTX_W-1:0]               inval_ctx,
   input  logic [VPN_W-1:0]               inval_vpn,
+  input  logic [EPOCH_W-1:0]             epoch,
 
   // hits to the fill arbiter
   output logic                           hit_valid,
@@ -82,7 +83,9 @@ module cluster_collector
     result_t head;
     result_t stored [COLLECT_DEPTH];
     logic    arriving_covered;
+    logic    arriving_behind;
     logic [COLLECT_DEPTH-1:0] stored_covered;
+    logic [COLLECT_DEPTH-1:0] stored_behind;
 
     assign arriving.hit = bank_rsp_hit[b];
     assign arriving.vpn = bank_rsp_vpn[b];
@@ -94,7 +97,9 @@ module cluster_collector
     assign arriving.perm = bank_rsp_perm[b];
     assign arriving.epoch = bank_rsp_epoch[b];
 
-    // Mark the hits that an invalidation covers stale, the one arriving in its cycle too
+    // Mark the hits that an invalidation covers stale, the one arriving in its cycle too. A hit read before an
+    // earlier invalidation reached its bank is marked as well, because sixteen more invalidations would bring its
+    // epoch round to the slices' again.
     cluster_inval_cover u_arriving_cover (
       .inval_scope(inval_scope),
       .inval_ctx  (inval_ctx),
@@ -103,6 +108,8 @@ module cluster_collector
       .vpn        (arriving.vpn),
       .covered    (arriving_covered)
     );
+
+    assign arriving_behind = arriving.epoch != epoch;
 
     for (genvar i = 0; i < COLLECT_DEPTH; i++) begin : g_stored
       cluster_inval_cover u_stored_cover (
@@ -113,6 +120,8 @@ module cluster_collector
         .vpn        (stored[i].vpn),
         .covered    (stored_covered[i])
       );
+
+      assign stored_behind[i] = stored[i].epoch != epoch;
     end
 
     cluster_collect_queue #(
@@ -124,8 +133,8 @@ module cluster_collector
       .push         (bank_rsp_valid[b]),
       .push_data    (arriving),
       .pop          (pop[b]),
-      .mark_arriving(inval_taken & arriving_covered),
-      .mark_stored  (stored_covered & {COLLECT_DEPTH{inval_taken}}),
+      .mark_arriving(inval_taken & (arriving_covered | arriving_behind)),
+      .mark_stored  ((stored_covered | stored_behind) & {COLLECT_DEPTH{inval_taken}}),
       .head_valid   (head_valid[b]),
       .head_data    (head),
       .head_stale   (head_stale[b]),

@@ -938,6 +938,7 @@ module tlb_cluster
     .inval_scope    (inval_scope),
     .inval_ctx      (inval_ctx),
     .inval_vpn      (inval_vpn),
+    .epoch          (epoch),
     .hit_valid      (hit_valid),
     .hit_stale      (hit_stale),
     .hit_vpn        (hit_vpn),
