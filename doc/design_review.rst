@@ -165,6 +165,18 @@ Second review
      - One invalidation at a time. A write during one is acknowledged, starts nothing and sets ``INVAL_REFUSED``.
        ``INVAL_DONE`` is cleared before the acknowledge of a write that starts one.
      - ``+test=inval``, ``+test=csr``, Murphi ``messages.m``
+   * - S5
+     - A walk of context A's page P takes 600 ns while software invalidates pages of context B one after another,
+       each in about 385 cycles. Every walk of P is in flight at one of them and is marked stale, so its response is
+       broadcast as a wake and the warp walks again. Under a steady stream of such invalidations the warp never
+       gets its PA.
+     - serious
+     - A walk in flight or a waiting L2 hit is marked stale only by an invalidation that covers it: scope 0 every
+       one, scope 1 those of its context, and scope 2 those of its context in the 2 MiB region of the page, since a
+       walk's size is known only from its response. Any other walk is broadcast as a fill or fault with the top's
+       epoch. A waiting hit whose epoch is behind the top's is marked at every invalidation, so that its epoch
+       cannot wrap.
+     - ``+test=inval_stream``, Murphi ``messages.m``
 
 Crossbar register stages
 ------------------------

@@ -79,7 +79,8 @@ reg_clk    5 ns      10 ns     east edge                 register port only, asy
 Setup uncertainty is 38 ps in every mode. Hold uncertainty is 5 ps for A0 and 10 ps for B0. Both clocks are timed
 with 5% on-chip variation, setup at SS and hold at SS and FF.
 
-``core_rst_n`` and ``reg_rst_n`` are low active and may be asserted at any time, asynchronously. Each is released
+``core_rst_n`` and ``reg_rst_n`` are low active and may be asserted at any time, asynchronously. ``core_rst_n`` must
+then stay low for the minimum time given in *Interface*, section Clocks, resets and test. Each reset is released
 inside the block two cycles of its clock after the pin rises. While a domain is in reset, its ready and valid outputs
 are low.
 
@@ -156,7 +157,8 @@ To change a mapping, software:
 #. updates the page table and makes the update visible to the walker,
 #. writes ``INVAL_VPN_LO`` and ``INVAL_VPN_HI`` for a page invalidation,
 #. writes ``INVAL_CMD`` with the context, scope and size,
-#. reads ``STATUS`` until ``INVAL_DONE`` is set.
+#. reads ``STATUS`` until ``INVAL_DONE`` is set, or until ``INVAL_BUSY`` and ``INVAL_DONE`` are both clear, which a
+   ``core_clk`` reset leaves after dropping every translation.
 
 If ``INVAL_REFUSED`` is set after the write, another invalidation was running and this one did not start. Clear the
 bit by writing 1 to it, wait for ``INVAL_DONE``, and write ``INVAL_CMD`` again.

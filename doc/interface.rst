@@ -67,8 +67,8 @@ A wake pulse has several causes. A fill of the warp's page wakes every warp wait
 that finds the slice's pending-miss table full is dropped and its warp is woken at most five cycles after
 acceptance. A miss
 that reaches the table while a fill of its page is passing through the slice is woken as if it had waited for that
-fill. A stale fill (one read before an invalidation) wakes its warps without installing anything, so their retry
-misses again and fetches the new translation.
+fill. A stale fill (section Invalidation) wakes its warps without installing anything, so their retry misses again
+and fetches the new translation.
 
 PA port
 -------
@@ -117,7 +117,8 @@ walk_idle         in   1      the walker holds no walk of this cluster
 
 The cluster sends one walk for each page and context at a time, with a tag that no other walk in flight has. At
 most 16 walks are in flight. The walker answers each walk exactly once, in any order, and echoes its tag, VPN and
-context. A response whose tag, VPN and context match no walk in flight is accepted, dropped and counted in
+context. With ``walk_rsp_fault`` set, the PPN, size and permissions are ignored, and the fault applies to the walk's
+own VPN. A response whose tag, VPN and context match no walk in flight is accepted, dropped and counted in
 ``DROPPED_RESPONSES``.
 
 ``walk_rsp_ready`` is low in the cycle after each accepted response, so the cluster takes at most one response
@@ -177,21 +178,23 @@ You raise ``csr_req`` with ``csr_write``, ``csr_addr`` and ``csr_wdata`` stable,
 Registers
 ---------
 
-====== ================== ====== ======= ==============================================================
-Addr   Name               Access Reset   Contents
-====== ================== ====== ======= ==============================================================
-0      STATUS             R/W1C  0       status bits, below
-1      INVAL_VPN_LO       RW     0       VPN[31:0] of a page invalidation
-2      INVAL_VPN_HI       RW     0       bits 4:0 hold VPN[36:32]
-3      INVAL_CMD          RW     0       a write starts an invalidation: bits 7:0 context, 9:8 scope, 11:10 size
-4      L2_HITS            R      0       L2 lookups that hit
-5      L2_MISSES          R      0       L2 lookups that missed
-6      WALKS              R      0       walks sent
-7      FAULTS             R      0       faulted walk responses, stale walks included
-8      DROPPED_RESPONSES  R      0       walker responses that matched no walk in flight
-====== ================== ====== ======= ==============================================================
+====== ================== ====== ============== =======================================================================
+Addr   Name               Access Reset          Contents
+====== ================== ====== ============== =======================================================================
+0      STATUS             R/W1C  0, WALK_HOLD 1 status bits, below
+1      INVAL_VPN_LO       RW     0              VPN[31:0] of a page invalidation
+2      INVAL_VPN_HI       RW     0              bits 4:0 hold VPN[36:32]
+3      INVAL_CMD          RW     0              a write starts an invalidation: bits 7:0 context, 9:8 scope, 11:10 size
+4      L2_HITS            R      0              L2 lookups that hit
+5      L2_MISSES          R      0              L2 lookups that missed
+6      WALKS              R      0              walks sent
+7      FAULTS             R      0              faulted walk responses, stale walks included
+8      DROPPED_RESPONSES  R      0              walker responses that matched no walk in flight
+====== ================== ====== ============== =======================================================================
 
-Reads of other addresses return 0, and writes to them and to the counters have no effect. Counters wrap at 2^32.
+Reads of other addresses return 0, and writes to them and to the counters have no effect. Bits that the tables do
+not name read as 0, and writes to them are ignored. A ``core_clk`` reset returns every register to its reset value,
+and a ``reg_clk`` reset changes none. Counters wrap at 2^32.
 ``FAULTS`` counts every accepted walker response that reports a fault and matches a walk in flight, whether the
 walk is stale or not. A response that matches no walk counts only in ``DROPPED_RESPONSES``.
 
@@ -204,7 +207,8 @@ Bit Name             Write Meaning
 1   INVAL_DONE       none  the last invalidation has completed
 2   INVAL_REFUSED    W1C   a write to INVAL_CMD arrived while an invalidation was in progress
 3   FAULT_OVERFLOW   W1C   a fault record was lost
-4   WALK_HOLD        none  walks are held until the walker reports idle after a reset
+4   WALK_HOLD        none  walks are held, set by a ``core_clk`` reset and cleared once ``walk_idle`` has been
+                           seen high
 === ================ ===== ============================================================================
 
 Invalidation
@@ -216,8 +220,8 @@ removes every translation of that context that covers any VPN of the given page,
 size. For a 64 KiB or 2 MiB page, the page is the one that contains ``INVAL_VPN``, and the VPN bits below that size
 (bits 3:0 and 8:0) are ignored. An invalidation may remove more than it must, such as L2 entries of a 4 KiB page
 that differ from ``INVAL_VPN`` only in VPN[2:0], so later accesses to them miss and walk again. It never leaves a
-translation that it covers. Scope 3 is handled as scope 0, and size 3 as 4 KiB. The write is acknowledged at once. It
-clears ``INVAL_DONE`` and sets ``INVAL_BUSY`` before the acknowledge.
+translation that it covers. Scope 3 is handled as scope 0 (``INVAL_CMD`` still reads back 3), and size 3 as 4 KiB.
+The write is acknowledged at once. It clears ``INVAL_DONE`` and sets ``INVAL_BUSY`` before the acknowledge.
 ``INVAL_DONE`` is set and ``INVAL_BUSY`` cleared when every micro-TLB has removed the translations, every L2 bank has
 ended its sweep, and no PA buffer holds a request accepted before the invalidation. After ``INVAL_DONE``, no PA of a
 removed translation is returned, and no later request can hit it.
@@ -229,12 +233,17 @@ A ``core_clk`` reset leaves both ``INVAL_BUSY`` and ``INVAL_DONE`` at 0. The res
 an invalidation in progress at the reset needs no repeat.
 
 Only one invalidation runs at a time. A write to ``INVAL_CMD`` while one is in progress is acknowledged, starts
-nothing, leaves ``INVAL_BUSY`` and ``INVAL_DONE`` as they are, and sets ``INVAL_REFUSED``. You then wait for
-``INVAL_DONE`` and write the command again.
+nothing, leaves ``INVAL_CMD``, ``INVAL_BUSY`` and ``INVAL_DONE`` as they are, and sets ``INVAL_REFUSED``. You then
+wait for ``INVAL_DONE`` and write the command again.
 
-Walks in flight when the invalidation is broadcast are marked stale. So are L2 hits that wait to be broadcast. A
-stale result wakes its warps and installs nothing, and a stale fault records nothing. An L2 bank answers no lookup
-during its sweep (256 cycles for scopes 1 and 2, one cycle for scope 0).
+A walk in flight when the invalidation is broadcast, or an L2 hit that waits to be broadcast, is marked stale if the
+invalidation covers it. Scope 0 covers every walk and hit, scope 1 those of its context, and scope 2 those of its
+context whose VPN[36:9] equals that of ``INVAL_VPN``, whatever the invalidation's size, because a walk's page size is
+known only from its response. A stale result wakes its warps and installs nothing, and a stale fault records nothing.
+A walk that the invalidation does not cover completes as usual, and its fault is recorded. An L2 hit that it does not
+cover keeps the epoch of its read, and is marked stale too if that epoch is already older than the top's
+(*Specification*, section Ordering rules). An L2 bank answers no lookup during its
+sweep (256 cycles for scopes 1 and 2, one cycle for scope 0).
 
 Requests that meet
 ------------------
@@ -244,7 +253,9 @@ Case                                         Outcome
 ============================================ =============================================================================
 two SMs miss on one page                     each slice keeps its own pending entry; one walk; one fill wakes both
 two warps of one SM miss on one page         the second merges into the first's entry and sends nothing
-miss while a fill of its page passes         no entry is allocated; the warp is woken at most two cycles after the fill's own wakes
+miss while a fill of its page passes         a miss accepted from one cycle before to two cycles after its slice captures the
+                                             fill (edge R+2 for a walker response accepted at edge R) allocates no entry;
+                                             the warp is woken with the fill's own wakes or one cycle after
 install while hits read the micro-TLB        requests accepted up to two cycles after the fill arrives see the old entry; the
                                              next cycle accepts nothing; later requests see the new one
 install of a page that overlaps entries      every overlapping entry of that context is removed and one entry written
@@ -270,16 +281,18 @@ scan_in       in   36 scan chain inputs: bits 4i to 4i+3 for slice i, bits 32 to
 scan_out      out  36 scan chain outputs, numbered as scan_in
 ============= ==== ==================================================================================
 
-Each reset is released synchronously in its own domain, two cycles after its pin rises. While a domain is in reset,
-every ready and valid output that it drives is low, and goes low as soon as the reset pin falls, so no transfer
-completes at the edge after reset is asserted. ``csr_ack`` is an acknowledge, not a ready or valid, and comes from a
+Each reset is released synchronously in its own domain, two cycles after its pin rises. ``core_rst_n`` must stay low
+for at least two ``reg_clk`` periods (10 ns, eight ``core_clk`` cycles). While a domain is in reset, every ready and
+valid output that it drives is low, and goes low as soon as the reset pin falls, so no transfer completes at the edge
+after reset is asserted. ``csr_ack`` is an acknowledge, not a ready or valid, and comes from a
 register. It is cleared at the first ``reg_clk`` edge after ``reg_rst_n`` falls, so it may still be high when that
 edge samples it. That acknowledge belongs to the abandoned access and must be ignored, as the register master is in
 reset too.
 
 A reset of ``core_clk`` alone drops every translation, pending miss, walk, fault record and counter. The L2 banks are
 emptied too, so every page misses in the L2 after the reset and is walked again. Waiting warps
-are not woken, so the SMs must restart their outstanding requests when the reset ends. The register port does not
+are not woken, so the SMs must restart their outstanding requests when the reset ends. ``sm{i}_wake`` can still pulse
+at the first two edges after ``core_rst_n`` falls. Ignore it while ``core_rst_n`` is low. The register port does not
 acknowledge until the reset ends, and then completes the access in progress. The walker must answer or discard the
 walks already sent, and report ``walk_idle`` once none is left.
 

@@ -94,7 +94,8 @@ bcast_valid      in   1    pulse: one command for every slice
 bcast_kind       in   3    0 fill, 1 fault, 2 wake, 3 invalidation, 4 replay
 bcast_vpn        in   37   VPN of a fill, fault or wake; page of an invalidation
 bcast_ctx        in   8    context
-bcast_size       in   2    page size of a fill, or of the stale fill that a wake replaces; size of a page invalidation
+bcast_size       in   2    page size of a fill, or of the stale fill that a wake replaces; 0 for a fault and for the
+                           wake of a stale fault; size of a page invalidation
 bcast_ppn        in   35   PPN of a fill
 bcast_perm       in   3    permissions of a fill
 bcast_epoch      in   4    the epoch at which a fill was read; the new epoch of an invalidation
@@ -113,15 +114,16 @@ fill         Waiting and faulted pending entries of the page are woken and freed
              ``bcast_l2_write``, the bank stores the translation if the fill's epoch equals the bank's epoch.
 fault        Waiting entries of the page become faulted. Their warps stay asleep.
 wake         Waiting and faulted entries of the page are woken and freed. Nothing is written.
-invalidation The slice's epoch copy takes ``bcast_epoch``. The micro-TLB removes the translations in scope at once.
-             The bank clears all valid bits (scope 0) or sweeps its 256 sets (scopes 1 and 2), and takes the new
-             epoch when it has finished. ``inval_busy`` is high until the micro-TLB, the bank and the PA buffer
-             have finished.
+invalidation The slice's epoch copy takes ``bcast_epoch`` and the micro-TLB removes the translations in scope, both
+             at edge B+4 (below). The bank clears all valid bits (scope 0) or sweeps its 256 sets (scopes 1 and
+             2), and takes the new epoch when it has finished. ``inval_busy`` is high until the micro-TLB, the bank
+             and the PA buffer have finished.
 replay       Faulted entries in scope go back to waiting and send their misses again.
 ============ ====================================================================================================
 
 For an invalidation broadcast from the shared logic's register at edge B, the slice registers the command at edge
-B+1 and raises ``inval_busy`` at edge B+3 at the latest. The shared logic reads ``inval_busy`` from edge B+4 on.
+B+1 and raises ``inval_busy`` at edge B+3 at the latest. The shared logic reads ``inval_busy`` from edge B+4 on. The
+slice's epoch copy and its bank's epoch are 0 after reset.
 
 A pending entry matches a fill, fault or wake when its context equals ``bcast_ctx`` and its VPN equals
 ``bcast_vpn`` above the low bits of ``bcast_size``.

@@ -105,9 +105,10 @@ to 4 and see the old tag and the old word. The request that edge 3 would have ac
 slot is given to the install's SRAM write. Requests accepted from edge 4 on compare against the new tag and read the
 new word.
 
-A miss whose CAM compare came before the install, and whose table lookup came after the match was sampled, is matched
-against the fill held in flight. It allocates nothing, merges into nothing, and its warp is woken one cycle after
-the fill's own wakes.
+A miss accepted from edge -1 to edge 2 compares in the CAM before the install and reaches the pending-miss table too
+late for the fill's match. It is matched against the fill or wake held in flight, allocates nothing, merges into
+nothing, and its warp is woken at edge 2 or 3, with the command's own wakes or one cycle after. This holds in every
+slice, whether the fill installs there or not. A miss accepted later allocates an entry.
 
 Before it writes, the install compares the new page with every entry of the same context, using the larger of the
 two page sizes. It clears the valid bit of every entry that overlaps and writes one entry. The victim is an
@@ -119,10 +120,11 @@ the SRAM write at edge 5. An invalidation that takes effect at edge 4 is also ch
 and clears it when it is in scope. Either both writes happen or the entry is left invalid, and a valid tag never
 points at another page's translation.
 
-An invalidation clears the CAM entries in its scope in one cycle: every entry (scope 0), every entry of the context
-(scope 1), or every entry of the context that covers the page or is covered by it (scope 2, compared above the larger
-of the two sizes). The slice reports ``inval_busy`` until its CAM is cleared, its bank has ended its sweep and no
-request accepted before the invalidation is left in the PA stage.
+An invalidation captured at edge 0 clears the CAM entries in its scope at edge 3: every entry (scope 0), every entry
+of the context (scope 1), or every entry of the context that covers the page or is covered by it (scope 2, compared
+above the larger of the two sizes). Requests accepted up to edge 2 can still hit them. The slice reports
+``inval_busy`` until its CAM is cleared, its bank has ended its sweep and the PAs of those requests have left the PA
+stage.
 
 L2 bank
 ~~~~~~~
@@ -136,11 +138,11 @@ Lookups come from the crossbar into a queue, and results leave for the collector
 *Slice boundary*. A lookup reads the tag and data SRAMs of its set, compares the four tags, selects the way and
 registers the result with the bank's epoch at the time of the read. A hit updates the replacement bits.
 
-A walker fill with ``bcast_l2_write`` is stored only if its epoch equals the bank's. Because the data SRAMs are
-single-port and have no write mask, a fill reads the set in its first cycle and writes the merged set and the
-victim's tag in its second. The bank takes no lookup in those two cycles, and the shared logic never sends walker
-fills to one bank in consecutive cycles (an assertion in the bank checks this). The victim is the way that already
-holds the page and context, else an invalid way, else the replacement choice.
+A walker fill with ``bcast_l2_write`` is stored only if its epoch equals the bank's and no clear or sweep runs.
+Because the data SRAMs are single-port and have no write mask, a fill reads the set in its first cycle and writes the
+merged set and the victim's tag in its second. The bank takes no lookup in those two cycles, and the shared logic
+never sends walker fills to one bank in consecutive cycles (an assertion in the bank checks this). The victim is the
+way that already holds the page and context, else an invalid way, else the replacement choice.
 
 An invalidation of scope 0 clears every valid bit at once. Scopes 1 and 2 sweep the 256 sets, one a cycle, and clear
 each entry in scope. For a page invalidation the entry's size is read from the data, and the compare is made above
@@ -176,8 +178,8 @@ Bank response collector
 
 Each bank's results go to the collector at the centre of the band, which has ``COLLECT_DEPTH`` places for each bank
 and returns a credit as each place frees. Hits go to the fill arbiter as fills that carry the bank's epoch. Misses go
-to the walk queue. Results that are waiting when an invalidation is broadcast are marked stale. The collector counts
-L2 hits and misses for the registers.
+to the walk queue. Hits that are waiting when an invalidation that covers them is broadcast, or that arrive in that
+cycle, are marked stale, and so are those whose epoch is already behind the top's. The collector counts L2 hits and misses for the registers.
 
 Fill arbiter and broadcast
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -221,7 +223,8 @@ Invalidation control
 ~~~~~~~~~~~~~~~~~~~~
 
 Each invalidation increments the top's epoch of ``EPOCH_W`` bits and is broadcast with the new epoch, its scope,
-context, page and size. Only one invalidation runs at a time. A write to ``INVAL_CMD`` during one is acknowledged,
+context, page and size. Scope 3 is decoded where the command is taken and broadcast as scope 0, while ``INVAL_CMD``
+keeps the value written. Only one invalidation runs at a time. A write to ``INVAL_CMD`` during one is acknowledged,
 starts nothing and sets ``INVAL_REFUSED``. A write that starts one clears ``INVAL_DONE`` and sets ``INVAL_BUSY``
 before it is acknowledged, and software that polls after the acknowledge never sees the previous completion. From the
 fourth cycle after the broadcast, the control sets ``INVAL_DONE`` once no slice reports ``inval_busy``.
@@ -242,16 +245,26 @@ Ordering rules
 The broadcast is the one point at which every slice sees fills, faults, wakes, invalidations and replays in the
 same order and at the same edge. The rules that make an invalidation final are these:
 
-#. Every fill carries the epoch at which its translation was read. A walker fill carries the top's epoch, and an L2
-   hit carries its bank's epoch at the read.
-#. Each slice and each bank keeps its own copy of the epoch from the broadcast. A slice takes the new epoch when it
-   captures the invalidation, and a bank when its clear or sweep has ended.
+#. Every fill carries the epoch at which its translation was read. A walker fill carries the top's epoch at its
+   broadcast, and an L2 hit carries its bank's epoch at the read.
+#. Each slice and each bank keeps its own copy of the epoch from the broadcast. A slice takes the new epoch three
+   edges after it captures the invalidation, when it clears its micro-TLB, and a bank when its clear or sweep has
+   ended.
 #. Every micro-TLB and L2 write compares the fill's epoch with the local copy in the cycle of the write. A fill that
    fails the compare wakes its warps and writes nothing.
-#. Walks in flight and L2 results waiting in the collector are marked stale when an invalidation is broadcast. A
+#. Walks in flight and L2 hits waiting in the collector are marked stale when an invalidation that covers them is
+   broadcast (*Interface*, section Invalidation), and so is every waiting hit whose epoch is behind the top's. A
    stale result is broadcast as a wake, and a stale fault records nothing.
 #. Only one invalidation runs at a time, and it completes only when every micro-TLB is cleared, every bank has ended
    its sweep and no PA stage holds a request accepted before it.
+
+A walk that the invalidation does not cover, and that is answered after it, is broadcast as a fill or fault with the
+new epoch, and its fault is recorded. Broadcast at edge B+1 or later for an invalidation broadcast at edge B, the fill
+reaches its tag write at edge B+6 or later, and every slice has taken the new epoch at edge B+4, so its epoch compare
+passes. A bank drops such a fill during its clear or sweep (section L2 bank) and stores one that arrives after it. An
+L2 hit that its bank read before taking the new epoch, and that is broadcast after the invalidation, carries the old
+epoch, so it wakes its warps and installs nothing. The next invalidation marks it stale whatever its scope, because
+its epoch is behind the top's.
 
 A fill is overtaken by at most one invalidation before it is either compared in a slice or marked stale at the top,
 so the epoch may wrap.

@@ -66,4 +66,4 @@ reason = "held by the register side while its request stands, and taken when the
 scheme = "qualified"
 from = ["u_csr_core.read_data"]
 to = ["u_csr_reg.csr_rdata"]
-reason = "held by the core side while its acknowledge stands, and taken when the synchronized acknowledge rises"
+reason = "held by the core side while its acknowledge stands, and taken when the synchronized acknowledge rises. A core_clk reset can cut the acknowledge short, and with core_rst_n low for at least 10 ns (*Interface*, section Clocks, resets and test) the core side rewrites the data only after the register side has taken it"

@@ -68,7 +68,7 @@ reason = "held by the register side while its request stands, and taken when the
 scheme = "qualified"
 from = ["u_csr_core.read_data"]
 to = ["u_csr_reg.csr_rdata"]
-reason = "held by the core side while its acknowledge stands, and taken when the synchronized acknowledge rises"
+reason = "held by the core side while its acknowledge stands, and taken when the synchronized acknowledge rises. A core_clk reset can cut the acknowledge short, and with core_rst_n low for at least 10 ns (*Interface*, section Clocks, resets and test) the core side rewrites the data only after the register side has taken it"
 
 # The ECO starts from the routed A0 top and keeps its logic, ports, pins, outline, placement and clock tree.
 # except is filled from the ECO's list of clock buffers resized in place and start cells moved by legalization
