@@ -31,7 +31,9 @@ cluster_run = mkdir -p $(CLUSTER_BUILD)/logs && PROJECT_ROOT=$(CURDIR) CLUSTER_B
   SLICE_VIEWS=$(abspath $(SLICE_VIEWS)) NUM_CORES=$(or $(3),$(CLUSTER_THREADS)) bash -o pipefail -c \
   'openroad -no_init -threads $(or $(3),$(CLUSTER_THREADS)) -exit $(1) 2>&1 | tee $(CLUSTER_BUILD)/logs/$(2).log'
 
-# Stamp each stage with a hash of its inputs' content and settings, rewritten only when the hash changes.
+# Stamp each stage with a hash of its inputs' content and settings, rewritten only when the hash changes. The
+# synthesis stamp takes the RTL files that the design's JSON lists, not the JSON, whose bench list does not reach
+# the netlist.
 .PHONY: cluster-always
 define cluster_stamp
 $(CLUSTER_BUILD)/stamps/$(1).sha: cluster-always
@@ -41,7 +43,7 @@ $(CLUSTER_BUILD)/stamps/$(1).sha: cluster-always
 endef
 
 CLUSTER_TCL_COMMON := flow/load.tcl flow/tlb_cluster/open.tcl flow/tlb_cluster/wire_rc.tcl $(CLUSTER_SDC) $(CLUSTER_SLICE_VIEWS)
-$(eval $(call cluster_stamp,synth,$(CLUSTER_SYNTH_FILES) $(CLUSTER_JSON) $(CLUSTER_CONFIG) $(CLUSTER_SDC) $(CLUSTER_SLICE_VIEWS),$(CLUSTER_SYNTH_FILES) $(CLUSTER_DONT_USE)))
+$(eval $(call cluster_stamp,synth,$(CLUSTER_SYNTH_FILES) $(CLUSTER_CONFIG) $(CLUSTER_SDC) $(CLUSTER_SLICE_VIEWS),$(CLUSTER_SYNTH_FILES) $(CLUSTER_DONT_USE)))
 $(eval $(call cluster_stamp,floorplan,$(CLUSTER_TCL_COMMON) flow/tlb_cluster/floorplan.tcl flow/tlb_cluster/pins.tcl))
 $(eval $(call cluster_stamp,scan,$(CLUSTER_TCL_COMMON) flow/scan_swap.tcl flow/tlb_cluster/scan.tcl))
 $(eval $(call cluster_stamp,pdn,$(CLUSTER_TCL_COMMON) flow/tlb_cluster/pdn.tcl))

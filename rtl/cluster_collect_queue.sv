@@ -5,21 +5,19 @@ module cluster_collect_queue
   parameter int WIDTH = 8
 )
 (
-  input  logic                     core_clk,
-  input  logic                     rst_n,
-  input  logic                     scan_en,
+  input  logic             core_clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
 
-  input  logic                     push,
-  input  logic [WIDTH-1:0]         push_data,
-  input  logic                     pop,
-  input  logic                     mark_arriving,
-  input  logic [COLLECT_DEPTH-1:0] mark_stored,
+  input  logic             push,
+  input  logic [WIDTH-1:0] push_data,
+  input  logic             pop,
+  input  logic             mark_stale,
 
-  output logic                     head_valid,
-  output logic [WIDTH-1:0]         head_data,
-  output logic                     head_stale,
-  output logic [WIDTH-1:0]         stored [COLLECT_DEPTH],
-  output logic                     credit
+  output logic             head_valid,
+  output logic [WIDTH-1:0] head_data,
+  output logic             head_stale,
+  output logic             credit
 );
 
   logic [COLLECT_DEPTH-1:0] occupied;
@@ -44,7 +42,7 @@ module cluster_collect_queue
       read_select <= COLLECT_DEPTH'(1);
     end else begin
       occupied <= (occupied & ~read) | write;
-      stale <= (~write & (stale | mark_stored)) | (write & {COLLECT_DEPTH{mark_arriving}});
+      stale <= (stale & ~write) | {COLLECT_DEPTH{mark_stale}};
       if (push) begin
         write_select <= {write_select[COLLECT_DEPTH-2:0], write_select[COLLECT_DEPTH-1]};
       end
@@ -70,7 +68,6 @@ module cluster_collect_queue
     end
 
     assign entry[i] = value;
-    assign stored[i] = value;
   end
 
   // Select the oldest result

@@ -21,10 +21,6 @@ module cluster_collector
 
   // invalidation on the broadcast in this cycle
   input  logic                           inval_taken,
-  input  logic [1:0]                     inval_scope,
-  input  logic [CTX_W-1:0]               inval_ctx,
-  input  logic [VPN_W-1:0]               inval_vpn,
-  input  logic [EPOCH_W-1:0]             epoch,
 
   // hits to the fill arbiter
   output logic                           hit_valid,
@@ -81,11 +77,6 @@ module cluster_collector
   for (genvar b = 0; b < SLICES; b++) begin : g_bank
     result_t arriving;
     result_t head;
-    result_t stored [COLLECT_DEPTH];
-    logic    arriving_covered;
-    logic    arriving_behind;
-    logic [COLLECT_DEPTH-1:0] stored_covered;
-    logic [COLLECT_DEPTH-1:0] stored_behind;
 
     assign arriving.hit = bank_rsp_hit[b];
     assign arriving.vpn = bank_rsp_vpn[b];
@@ -97,49 +88,22 @@ module cluster_collector
     assign arriving.perm = bank_rsp_perm[b];
     assign arriving.epoch = bank_rsp_epoch[b];
 
-    // Mark the hits that an invalidation covers stale, the one arriving in its cycle too. A hit read before an
-    // earlier invalidation reached its bank is marked as well, because sixteen more invalidations would bring its
-    // epoch round to the slices' again.
-    cluster_inval_cover u_arriving_cover (
-      .inval_scope(inval_scope),
-      .inval_ctx  (inval_ctx),
-      .inval_vpn  (inval_vpn),
-      .ctx        (arriving.ctx),
-      .vpn        (arriving.vpn),
-      .covered    (arriving_covered)
-    );
-
-    assign arriving_behind = arriving.epoch != epoch;
-
-    for (genvar i = 0; i < COLLECT_DEPTH; i++) begin : g_stored
-      cluster_inval_cover u_stored_cover (
-        .inval_scope(inval_scope),
-        .inval_ctx  (inval_ctx),
-        .inval_vpn  (inval_vpn),
-        .ctx        (stored[i].ctx),
-        .vpn        (stored[i].vpn),
-        .covered    (stored_covered[i])
-      );
-
-      assign stored_behind[i] = stored[i].epoch != epoch;
-    end
-
+    // Every waiting hit is marked stale at an invalidation, whatever its scope. A hit read before the invalidation
+    // carries the old epoch and fails the slices' compare in any case, and as a fill it would cost a request cycle.
     cluster_collect_queue #(
       .WIDTH(RESULT_W)
     ) u_queue (
-      .core_clk     (core_clk),
-      .rst_n        (rst_n),
-      .scan_en      (scan_en),
-      .push         (bank_rsp_valid[b]),
-      .push_data    (arriving),
-      .pop          (pop[b]),
-      .mark_arriving(inval_taken & (arriving_covered | arriving_behind)),
-      .mark_stored  ((stored_covered | stored_behind) & {COLLECT_DEPTH{inval_taken}}),
-      .head_valid   (head_valid[b]),
-      .head_data    (head),
-      .head_stale   (head_stale[b]),
-      .stored       (stored),
-      .credit       (bank_rsp_credit[b])
+      .core_clk  (core_clk),
+      .rst_n     (rst_n),
+      .scan_en   (scan_en),
+      .push      (bank_rsp_valid[b]),
+      .push_data (arriving),
+      .pop       (pop[b]),
+      .mark_stale(inval_taken),
+      .head_valid(head_valid[b]),
+      .head_data (head),
+      .head_stale(head_stale[b]),
+      .credit    (bank_rsp_credit[b])
     );
 
     assign head_hit[b] = head.hit;
