@@ -171,11 +171,10 @@ Second review
        broadcast as a wake and the warp walks again. Under a steady stream of such invalidations the warp never
        gets its PA.
      - serious
-     - A walk in flight or a waiting L2 hit is marked stale only by an invalidation that covers it: scope 0 every
-       one, scope 1 those of its context, and scope 2 those of its context in the 2 MiB region of the page, since a
-       walk's size is known only from its response. Any other walk is broadcast as a fill or fault with the top's
-       epoch. A waiting hit whose epoch is behind the top's is marked at every invalidation, so that its epoch
-       cannot wrap.
+     - A walk in flight is marked stale only by an invalidation that covers it: scope 0 every walk, scope 1 those
+       of its context, and scope 2 those of its context in the 2 MiB region of the page, since a walk's size is
+       known only from its response. Any other walk is broadcast as a fill or fault with the top's epoch. Waiting
+       L2 hits are still marked at every invalidation (C1).
      - ``+test=inval_stream``, Murphi ``messages.m``
 
 Crossbar register stages
@@ -234,3 +233,74 @@ as it stands, since a miss can wait in a bank's queue as it could in a stage.
      - minor
      - For the staged RTL only.
      - not applicable, the stage was not made
+
+Covering rule for stale walks
+-----------------------------
+
+Case S5 changed the rule for stale results: a walk in flight, and at first a waiting L2 hit too, is marked stale
+only by an invalidation that covers it. The change was reviewed as the plan was, against the requirements and
+*Interface*, *Specification* and *Slice boundary* as changed. These cases were worked without a fault: an uncovered
+walk answered two cycles before to one cycle after the broadcast, fills during a bank's sweep, hits read between the
+broadcast and the bank's capture of it, covered 64 KiB and 2 MiB pages, walks that return a large page, faults of
+covered and uncovered walks, replays, back-to-back invalidations of different scopes, the epoch's wrap and a
+``core_clk`` reset during an invalidation. For hits the rule was withdrawn, because of C1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 32 27
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - A hit waiting at the collector when an invalidation of another context is broadcast at edge B carries its
+       bank's old epoch. Not marked, it is broadcast as a fill, refuses its slice's next request and reaches its
+       tag write at B+6 or later, after the slices took the new epoch at B+4, so it installs nothing and its
+       victim entry is left invalid. Held across fifteen more such invalidations, its epoch matches again.
+     - moderate
+     - Waiting and arriving hits are marked stale at every invalidation, as before. Only walks follow the covering
+       rule.
+     - ``+test=inval_stream`` (hits held through invalidations), Murphi ``messages.m``
+   * - C2
+     - *Interface*, Requests that meet, said that a fill one cycle from an invalidation installs nothing that
+       survives it. An uncovered walker fill accepted at B installs, and a request after ``INVAL_DONE`` hits it.
+     - moderate
+     - The row names the covered fill and says that another walker fill installs as usual.
+     - ``+test=inval_stream``
+   * - C3
+     - The edge at which the top's epoch is incremented, and its value after reset, were not given. Incremented at
+       the ``INVAL_CMD`` write, an uncovered fill broadcast before the invalidation would fail its compare.
+     - minor
+     - *Specification*, Invalidation control: 0 after reset, incremented at the edge that loads the invalidation
+       into the broadcast register.
+     - ``+test=inval_stream``, ``+test=core_reset``
+   * - C4
+     - Ordering rule 1 and ``bcast_epoch`` said that a fill carries the epoch at which it was read. A walker fill
+       carries the top's epoch at its broadcast and passes every compare.
+     - minor
+     - Both restated. Rule 4 says that stale marking alone keeps a covered walker fill out.
+     - Murphi ``messages.m``
+   * - C5
+     - Whether a response accepted in the cycle before the broadcast edge is marked, and whether a walk offered
+       but not yet taken by the walker is in flight, were not given. *Interface* did not say that the walker
+       answers a walk offered after an ``INVAL_CMD`` write from the updated page table.
+     - moderate
+     - *Interface*, Invalidation, gives both, and Page walker the walker's duty. No window at the ports (between
+       ``csr_req`` and ``csr_ack``) is given for a response that meets the invalidation.
+     - the response in the cycle before the broadcast is not aimed at by the bench
+   * - C6
+     - No document states that a warp gets its PA while unrelated invalidations go on. An L2 hit is served only
+       when its bank reads it after the sweep and it is broadcast before the next invalidation.
+     - minor
+     - None beyond S5 for walks. Software can start the next invalidation a few cycles after ``INVAL_DONE``, so an
+       L2-hit page can miss for as long as back-to-back invalidations go on.
+     - not covered
+   * - C7
+     - Completion waits for the PAs of requests accepted before the invalidation, while requests accepted up to
+       two edges after the slice captures it can still hit; no document gives the edge at which a sweep starts
+       against a fill's two SRAM cycles.
+     - minor
+     - *Specification*, Fill pipeline, gives the edges for the micro-TLB; the sweep's start is not given.
+     - ``+test=inval``

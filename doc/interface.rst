@@ -118,7 +118,8 @@ walk_idle         in   1      the walker holds no walk of this cluster
 The cluster sends one walk for each page and context at a time, with a tag that no other walk in flight has. At
 most 16 walks are in flight. The walker answers each walk exactly once, in any order, and echoes its tag, VPN and
 context. With ``walk_rsp_fault`` set, the PPN, size and permissions are ignored, and the fault applies to the walk's
-own VPN. A response whose tag, VPN and context match no walk in flight is accepted, dropped and counted in
+own VPN. A walk offered after an ``INVAL_CMD`` write must be answered from the updated page table. A response whose
+tag, VPN and context match no walk in flight is accepted, dropped and counted in
 ``DROPPED_RESPONSES``.
 
 ``walk_rsp_ready`` is low in the cycle after each accepted response, so the cluster takes at most one response
@@ -236,13 +237,13 @@ Only one invalidation runs at a time. A write to ``INVAL_CMD`` while one is in p
 nothing, leaves ``INVAL_CMD``, ``INVAL_BUSY`` and ``INVAL_DONE`` as they are, and sets ``INVAL_REFUSED``. You then
 wait for ``INVAL_DONE`` and write the command again.
 
-A walk in flight when the invalidation is broadcast, or an L2 hit that waits to be broadcast, is marked stale if the
-invalidation covers it. Scope 0 covers every walk and hit, scope 1 those of its context, and scope 2 those of its
-context whose VPN[36:9] equals that of ``INVAL_VPN``, whatever the invalidation's size, because a walk's page size is
-known only from its response. A stale result wakes its warps and installs nothing, and a stale fault records nothing.
-A walk that the invalidation does not cover completes as usual, and its fault is recorded. An L2 hit that it does not
-cover keeps the epoch of its read, and is marked stale too if that epoch is already older than the top's
-(*Specification*, section Ordering rules). An L2 bank answers no lookup during its
+A walk in flight when the invalidation is broadcast is marked stale if the invalidation covers it. Scope 0 covers
+every walk, scope 1 those of its context, and scope 2 those of its context whose VPN[36:9] equals that of
+``INVAL_VPN``, whatever the invalidation's size, because a walk's page size is known only from its response. A walk is
+in flight from the cycle it is offered to the walker until its response is accepted, and a response accepted in the
+cycle before the broadcast is marked too. A walk that the invalidation does not cover completes as usual, and its
+fault is recorded. Every L2 hit that waits to be broadcast is marked stale, whatever the scope, because it carries the
+epoch of its read. A stale result wakes its warps and installs nothing, and a stale fault records nothing. An L2 bank answers no lookup during its
 sweep (256 cycles for scopes 1 and 2, one cycle for scope 0).
 
 Requests that meet
@@ -259,7 +260,8 @@ miss while a fill of its page passes         a miss accepted from one cycle befo
 install while hits read the micro-TLB        requests accepted up to two cycles after the fill arrives see the old entry; the
                                              next cycle accepts nothing; later requests see the new one
 install of a page that overlaps entries      every overlapping entry of that context is removed and one entry written
-fill and invalidation one cycle apart        the fill installs nothing that survives the invalidation
+fill and invalidation one cycle apart        a fill that the invalidation covers installs nothing that survives it; another
+                                             walker fill installs as usual
 misses to one bank from eight slices         round-robin between slices; each slice has one miss in the crossbar at a time
 walker fills to one L2 bank                  at most one every second cycle
 invalidation and a PA-port stall             completion waits until every older PA has been taken

@@ -98,7 +98,8 @@ bcast_size       in   2    page size of a fill, or of the stale fill that a wake
                            wake of a stale fault; size of a page invalidation
 bcast_ppn        in   35   PPN of a fill
 bcast_perm       in   3    permissions of a fill
-bcast_epoch      in   4    the epoch at which a fill was read; the new epoch of an invalidation
+bcast_epoch      in   4    the epoch of a fill (the top's at the broadcast for a walker fill, the bank's at the read
+                           for an L2 hit); the new epoch of an invalidation
 bcast_l2_write   in   1    a fill from the walker for this slice's bank, which stores it
 bcast_scope      in   2    invalidation: 0 all, 1 context, 2 page; replay: 0 all, 1 context
 ================ ==== ==== ==========================================================================

@@ -178,8 +178,8 @@ Bank response collector
 
 Each bank's results go to the collector at the centre of the band, which has ``COLLECT_DEPTH`` places for each bank
 and returns a credit as each place frees. Hits go to the fill arbiter as fills that carry the bank's epoch. Misses go
-to the walk queue. Hits that are waiting when an invalidation that covers them is broadcast, or that arrive in that
-cycle, are marked stale, and so are those whose epoch is already behind the top's. The collector counts L2 hits and misses for the registers.
+to the walk queue. Hits that are waiting when an invalidation is broadcast, or that arrive in that cycle, are marked
+stale whatever its scope, because they carry their bank's old epoch. The collector counts L2 hits and misses for the registers.
 
 Fill arbiter and broadcast
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -222,7 +222,8 @@ broadcast as a replay of every faulted entry, or of those of one context.
 Invalidation control
 ~~~~~~~~~~~~~~~~~~~~
 
-Each invalidation increments the top's epoch of ``EPOCH_W`` bits and is broadcast with the new epoch, its scope,
+The top's epoch of ``EPOCH_W`` bits is 0 after reset. Each invalidation increments it at the edge that loads the
+broadcast register and is broadcast with the new epoch, its scope,
 context, page and size. Scope 3 is decoded where the command is taken and broadcast as scope 0, while ``INVAL_CMD``
 keeps the value written. Only one invalidation runs at a time. A write to ``INVAL_CMD`` during one is acknowledged,
 starts nothing and sets ``INVAL_REFUSED``. A write that starts one clears ``INVAL_DONE`` and sets ``INVAL_BUSY``
@@ -252,9 +253,10 @@ same order and at the same edge. The rules that make an invalidation final are t
    ended.
 #. Every micro-TLB and L2 write compares the fill's epoch with the local copy in the cycle of the write. A fill that
    fails the compare wakes its warps and writes nothing.
-#. Walks in flight and L2 hits waiting in the collector are marked stale when an invalidation that covers them is
-   broadcast (*Interface*, section Invalidation), and so is every waiting hit whose epoch is behind the top's. A
-   stale result is broadcast as a wake, and a stale fault records nothing.
+#. Walks in flight are marked stale when an invalidation that covers them is broadcast (*Interface*, section
+   Invalidation), and L2 hits waiting in the collector at every invalidation. A stale result is broadcast as a
+   wake, and a stale fault records nothing. A walker fill carries the top's current epoch and passes every compare,
+   so this marking alone keeps a covered one out.
 #. Only one invalidation runs at a time, and it completes only when every micro-TLB is cleared, every bank has ended
    its sweep and no PA stage holds a request accepted before it.
 
@@ -262,9 +264,9 @@ A walk that the invalidation does not cover, and that is answered after it, is b
 new epoch, and its fault is recorded. Broadcast at edge B+1 or later for an invalidation broadcast at edge B, the fill
 reaches its tag write at edge B+6 or later, and every slice has taken the new epoch at edge B+4, so its epoch compare
 passes. A bank drops such a fill during its clear or sweep (section L2 bank) and stores one that arrives after it. An
-L2 hit that its bank read before taking the new epoch, and that is broadcast after the invalidation, carries the old
-epoch, so it wakes its warps and installs nothing. The next invalidation marks it stale whatever its scope, because
-its epoch is behind the top's.
+L2 hit that its bank read before taking the new epoch, and that reaches the collector after the invalidation is
+broadcast, carries the old epoch, so it wakes its warps and installs nothing, and the next invalidation marks it
+stale.
 
 A fill is overtaken by at most one invalidation before it is either compared in a slice or marked stale at the top,
 so the epoch may wrap.
