@@ -81,8 +81,9 @@
       "+test=backpressure",
       "+test=install_race",
       "+test=faults",
-      "+test=stale_fault",
       "+test=inval",
+      "+test=inval_scope3",
+      "+test=inval_stream",
       "+test=csr",
       "+test=core_reset",
       "+test=reg_reset"

@@ -71,6 +71,8 @@
       "+test=install_race",
       "+test=faults",
       "+test=inval",
+      "+test=inval_scope3",
+      "+test=inval_stream",
       "+test=csr",
       "+test=core_reset",
       "+test=reg_reset"

@@ -11,6 +11,7 @@ package tlb_ref_pkg;
   localparam logic [1:0] PAGE_4K = 2'd0;
   localparam logic [1:0] PAGE_64K = 2'd1;
   localparam logic [1:0] PAGE_2M = 2'd2;
+  localparam logic [1:0] PAGE_4K_ALIAS = 2'd3;
 
   // access types and result status
   localparam logic [1:0] ACCESS_READ = 2'd0;
@@ -25,6 +26,7 @@ package tlb_ref_pkg;
   localparam logic [1:0] INVALIDATE_ALL = 2'd0;
   localparam logic [1:0] INVALIDATE_CONTEXT = 2'd1;
   localparam logic [1:0] INVALIDATE_PAGE = 2'd2;
+  localparam logic [1:0] INVALIDATE_ALL_ALIAS = 2'd3;
 
   typedef struct {
     logic [7:0]          ctx;
@@ -193,13 +195,17 @@ package tlb_ref_pkg;
     // An invalidation kills the translations that were already unmapped when it started, once it completes.
     function void invalidation_started(logic [1:0] scope, logic [7:0] ctx, logic [VPN_BITS-1:0] vpn,
                                        logic [1:0] size);
+      logic [1:0] page_size;
+
+      // An invalidation of scope 3 is one of scope 0, and size 3 is 4 KiB.
+      page_size = size == PAGE_4K_ALIAS ? PAGE_4K : size;
       invalidation_victims.delete();
       foreach (history[id]) begin
         bit in_scope;
         case (scope)
-          INVALIDATE_ALL: in_scope = 1;
           INVALIDATE_CONTEXT: in_scope = history[id].ctx == ctx;
-          default: in_scope = overlaps(history[id], ctx, vpn, size);
+          INVALIDATE_PAGE: in_scope = overlaps(history[id], ctx, vpn, page_size);
+          default: in_scope = 1;
         endcase
         if (in_scope && !history[id].mapped && !history[id].dead)
           invalidation_victims.push_back(id);

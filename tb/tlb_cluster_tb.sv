@@ -662,7 +662,9 @@ module tlb_cluster_tb;
         if (found < 0 && walks_in_flight[i].tag == walk_rsp_tag && walks_in_flight[i].vpn == walk_rsp_vpn
             && walks_in_flight[i].ctx == walk_rsp_ctx)
           found = i;
-      if (found < 0)
+      if (found < 0 && walk_rsp_ctx == u_walker.stray_ctx)
+        dropped_responses++;
+      else if (found < 0)
         fail($sformatf("walker response tag %0d matches no walk sent", walk_rsp_tag));
       else if (walks_in_flight[found].generation != generation) begin
         dropped_responses++;
@@ -1081,7 +1083,7 @@ module tlb_cluster_tb;
       @(inval_requested);
     request = inval_queue.pop_front();
     if (!request.wait_only) begin
-      if (request.scope == INVALIDATE_PAGE) begin
+      if (request.scope == INVALIDATE_PAGE || request.scope == INVALIDATE_ALL_ALIAS) begin
         reg_write(REG_INVAL_VPN_LO, request.vpn[31:0]);
         reg_write(REG_INVAL_VPN_HI, {27'h0, request.vpn[36:32]});
       end
@@ -1094,7 +1096,8 @@ module tlb_cluster_tb;
         fail($sformatf("STATUS %h after an invalidation command: neither busy nor done", status));
 
       // A sweep takes 256 cycles, so the first read after the command must not show a completion.
-      if (request.scope != INVALIDATE_ALL && (status[INVAL_DONE] || !status[INVAL_BUSY]))
+      if ((request.scope == INVALIDATE_CONTEXT || request.scope == INVALIDATE_PAGE)
+          && (status[INVAL_DONE] || !status[INVAL_BUSY]))
         fail($sformatf("STATUS %h at once after a scope %0d invalidation command", status, request.scope));
     end
     if (request.wait_only || request.wait_done)
@@ -3014,13 +3017,15 @@ module tlb_cluster_tb;
       end
     set_traffic(80);
     wait_edges(200);
-    for (int i = 0; i < 3; i++) begin
+    for (int i = 0; i < 5; i++) begin
       int s = random_range(0, SMS - 1);
       int pick = random_range(0, pool[s].size() - 1);
       void'(map_random(pool[s][pick].ctx, pool[s][pick].vpn, PAGE_4K));
       case (i)
         0: invalidate(INVALIDATE_PAGE, pool[s][pick].ctx, pool[s][pick].vpn, PAGE_4K);
         1: invalidate(INVALIDATE_CONTEXT, pool[s][pick].ctx);
+        2: invalidate(INVALIDATE_PAGE, pool[s][pick].ctx, pool[s][pick].vpn, PAGE_4K_ALIAS);
+        3: invalidate(INVALIDATE_ALL_ALIAS, 8'(random_range(0, 255)), new_page(PAGE_4K), 2'(random_range(0, 3)));
         default: invalidate(INVALIDATE_ALL, '0);
       endcase
       wait_edges(50);
@@ -3153,6 +3158,466 @@ module tlb_cluster_tb;
         fail($sformatf("after a size %0d page invalidation: %0d L2 hits and %0d walks for %0d pages of the page",
                        size, hits_after - hits_before, walks_sent - walks_before, SMS));
     end
+  endtask
+
+  // INVAL_CMD scope 3 removes every translation of every context, as scope 0 does, and size 3 is a 4 KiB page
+  task automatic run_inval_scope3();
+    logic [36:0] page;
+    logic [36:0] region;
+    logic [36:0] targets [2];
+    logic [31:0] hits_before;
+    logic [31:0] hits_after;
+    int old_id;
+    int new_id;
+    int ids [2];
+    int walks_before;
+    longint wakes_before;
+
+    u_walker.delay_min = 3;
+    u_walker.delay_max = 8;
+
+    // a page of context A walked for slice 0, then hit there
+    $display("[%0d] inval_scope3: page of context A resident in slice 0", edge_count);
+    page = new_page(PAGE_4K);
+    old_id = map_random(CTX_A, page, PAGE_4K);
+    send(0, CTX_A, va_in(page, PAGE_4K));
+    wait_quiet(500, "inval_scope3 first miss");
+    send_hit(0, CTX_A, va_in(page, PAGE_4K), old_id);
+    wait_quiet(500, "inval_scope3 hit before the command");
+
+    // remap it and write a scope 3 command for context B and an unrelated page
+    $display("[%0d] inval_scope3: page remapped, scope 3 command for context B and an unrelated page", edge_count);
+    new_id = map_random(CTX_A, page, PAGE_4K);
+    invalidate(INVALIDATE_ALL_ALIAS, CTX_B, new_page(PAGE_4K), PAGE_4K);
+    reg_expect(REG_INVAL_CMD, inval_command(INVALIDATE_ALL_ALIAS, CTX_B, PAGE_4K), 32'hfff);
+
+    // another slice misses in the L2 and walks
+    reg_read(REG_L2_HITS, hits_before);
+    walks_before = walks_for_page[page_key(CTX_A, page)];
+    send(4, CTX_A, va_in(page, PAGE_4K), random_access(), 0, new_id);
+    wait_quiet(500, "inval_scope3 another slice after the command");
+    reg_read(REG_L2_HITS, hits_after);
+    if (hits_after != hits_before || walks_for_page[page_key(CTX_A, page)] != walks_before + 1)
+      fail($sformatf("inval_scope3: slice 4 after a scope 3 command: L2_HITS rose by %0d and %0d walks, expected 0 and 1",
+                     hits_after - hits_before, walks_for_page[page_key(CTX_A, page)] - walks_before));
+
+    // slice 0 misses in its micro-TLB and takes the new translation
+    wakes_before = wake_total;
+    send(0, CTX_A, va_in(page, PAGE_4K), random_access(), 0, new_id);
+    wait_quiet(500, "inval_scope3 slice 0 after the command");
+    $display("[%0d] inval_scope3: slice 0 woken %0d times for the page after the command", edge_count,
+             wake_total - wakes_before);
+    if (wake_total != wakes_before + 1)
+      fail($sformatf("inval_scope3: slice 0 woken %0d times for VPN %h after a scope 3 command, expected once after a micro-TLB miss",
+                     wake_total - wakes_before, page));
+
+    // Size 3 names a 4 KiB page, so it removes a 2 MiB translation that covers the page.
+    $display("[%0d] inval_scope3: size 3 page invalidations of a 4 KiB and a 2 MiB translation", edge_count);
+    region = new_page(PAGE_2M);
+    targets[0] = new_page(PAGE_4K);
+    targets[1] = region | 37'(random_range(0, 511));
+    void'(map_random(CTX_C, targets[0], PAGE_4K));
+    void'(map_random(CTX_C, region, PAGE_2M));
+    for (int s = 1; s < 3; s++)
+      foreach (targets[i])
+        send(s, CTX_C, va_in(targets[i], PAGE_4K));
+    wait_quiet(500, "inval_scope3 pages resident");
+    foreach (targets[i]) begin
+      ids[i] = i == 0 ? map_random(CTX_C, targets[0], PAGE_4K) : map_random(CTX_C, region, PAGE_2M);
+      invalidate(INVALIDATE_PAGE, CTX_C, i == 0 ? targets[0] : region | 37'(random_range(0, 511)), PAGE_4K_ALIAS);
+      for (int s = 1; s < 3; s++)
+        send(s, CTX_C, va_in(targets[i], PAGE_4K), random_access(), 0, ids[i]);
+      send(5, CTX_C, va_in(targets[i], PAGE_4K), random_access(), 0, ids[i]);
+      wait_quiet(500, "inval_scope3 after a size 3 invalidation");
+    end
+
+    // a walk in flight at a scope 3 command is stale, so its warp walks again for the new translation
+    $display("[%0d] inval_scope3: walk in flight at a scope 3 command", edge_count);
+    page = new_page(PAGE_4K);
+    void'(map_random(CTX_D, page, PAGE_4K));
+    u_walker.hold_page(CTX_D, page, PAGE_4K);
+    send(6, CTX_D, va_in(page, PAGE_4K));
+    wait_walker(CTX_D, page, PAGE_4K);
+    walks_before = walks_for_page[page_key(CTX_D, page)];
+    new_id = map_random(CTX_D, page, PAGE_4K);
+    invalidate(INVALIDATE_ALL_ALIAS, CTX_E, new_page(PAGE_4K), PAGE_4K_ALIAS);
+    void'(u_walker.release_page(CTX_D, page, PAGE_4K, edge_count));
+    wait_quiet(500, "inval_scope3 stale walk");
+    if (walks_for_page[page_key(CTX_D, page)] != walks_before + 1)
+      fail($sformatf("inval_scope3: %0d walks after a walk went stale at a scope 3 command, expected 1",
+                     walks_for_page[page_key(CTX_D, page)] - walks_before));
+    send_hit(6, CTX_D, va_in(page, PAGE_4K), new_id);
+    wait_quiet(500, "inval_scope3 after the stale walk");
+  endtask
+
+  task automatic run_inval_stream();
+    stream_unrelated();
+    u_walker.delay_min = 3;
+    u_walker.delay_max = 8;
+    check_fault_sleep = 1;
+    walks_across_inval();
+    stale_fault_counted();
+    check_fault_sleep = 0;
+    hits_held_through_stream();
+  endtask
+
+  // Page invalidations of context B follow one another from the cycle in which SM 3 misses on a page of context A,
+  // each by the software sequence of the integration notes, and none covers the walk. The miss reaches the walker
+  // 13 cycles after the request (20 are allowed), and the walker answers 480 cycles after it takes the walk. The
+  // cluster takes the answer at the next edge and wakes the warp within 5 cycles. The retry is presented in the
+  // next cycle and may wait one more for the install, and its PA is valid within 5 cycles of acceptance. The PA is
+  // therefore due within 513 cycles of the request, after one walk and one wake.
+  task automatic stream_unrelated();
+    localparam int WALK_DELAY = 480;
+    localparam int MISS_LIMIT = 20;
+    localparam int PA_LIMIT = MISS_LIMIT + WALK_DELAY + 1 + WAKE_LIMIT + 2 + HIT_LIMIT;
+    localparam int COMMANDS = 4;
+    logic [36:0] page;
+    int id;
+    longint start;
+    longint walked;
+    longint wakes_before;
+    longint pas_before;
+    longint accepted_before;
+    int taken_before;
+    int done_before;
+
+    $display("[%0d] inval_stream: SM 3 misses on a page of context A as page invalidations of context B start",
+             edge_count);
+    page = new_page(PAGE_4K);
+    id = map_random(CTX_A, page, PAGE_4K);
+    u_walker.delay_min = WALK_DELAY;
+    u_walker.delay_max = WALK_DELAY;
+    wakes_before = wake_total;
+    pas_before = pa_total;
+    accepted_before = accepted_total;
+    taken_before = u_walker.taken;
+    done_before = invalidations_done;
+    fork
+      for (int i = 0; i < COMMANDS; i++)
+        invalidate(INVALIDATE_PAGE, CTX_B, new_page(2'(i % 3)), 2'(i % 3));
+      begin
+        send(3, CTX_A, va_in(page, PAGE_4K), random_access(), 0, id);
+        while (accepted_total == accepted_before)
+          wait_edges(1);
+        start = edge_count;
+        walked = -1;
+        while (pa_total == pas_before && edge_count - start <= PA_LIMIT) begin
+          wait_edges(1);
+          if (walked < 0 && u_walker.taken != taken_before)
+            walked = edge_count - start;
+        end
+        if (pa_total == pas_before)
+          fail($sformatf("inval_stream: no PA for VPN %h within %0d cycles of its request, after %0d wakes and %0d walks while %0d unrelated invalidations completed",
+                         page, PA_LIMIT, wake_total - wakes_before, walks_for_page[page_key(CTX_A, page)],
+                         invalidations_done - done_before));
+        else
+          $display("[%0d] inval_stream: PA %0d cycles after the request (walk taken after %0d), %0d wakes, %0d walks, %0d invalidations completed",
+                   edge_count, edge_count - start, walked, wake_total - wakes_before,
+                   walks_for_page[page_key(CTX_A, page)], invalidations_done - done_before);
+      end
+    join
+    if (walks_for_page[page_key(CTX_A, page)] != 1 || wake_total - wakes_before != 1)
+      fail($sformatf("inval_stream: %0d walks and %0d wakes for one miss while unrelated invalidations ran, expected 1 and 1",
+                     walks_for_page[page_key(CTX_A, page)], wake_total - wakes_before));
+    u_walker.delay_min = 3;
+    u_walker.delay_max = 8;
+    wait_quiet(2000, "inval_stream after the stream");
+    progress("inval_stream");
+  endtask
+
+  // Sixteen walks for pages of one 2 MiB region, one in each entry of the walk queue, are held at the walker while
+  // an invalidation is broadcast, and answered once it has completed or, in one trial, during its sweep. A walk that
+  // the invalidation covers is stale: its warp is woken, walks again and takes the new translation. Any other walk
+  // fills, so its warp is woken once and the retry hits. The trials leave the walks outside the command by one field
+  // at a time, and the covered ones reach them by scope, context or 2 MiB region. In one trial the walks fault, and
+  // their records must be kept. In the last the walker takes no walk until the invalidation has completed, so one
+  // walk waits on walk_req and is in flight, while the others wait in the queue and are not.
+  task automatic walks_across_inval();
+    localparam int PAGES = WALK_LIMIT;
+    for (int trial = 0; trial < 12; trial++) begin
+      bit offered;
+      logic [1:0] size;
+      logic [1:0] scope;
+      logic [1:0] inval_size;
+      logic [7:0] ctx;
+      logic [36:0] region;
+      logic [36:0] vpns [PAGES];
+      logic [36:0] target;
+      int ids [PAGES];
+      int walks_before [PAGES];
+      bit remap;
+      bit covered;
+      bit faulted;
+      int release_delay;
+      longint wakes_before;
+      int records_before;
+      string text;
+
+      // sixteen 4 KiB pages of a new region, and one more beside them
+      size = trial == 8 || trial == 9 ? PAGE_2M : PAGE_4K;
+      region = new_page(PAGE_2M);
+      for (int k = 0; k <= PAGES; k++) begin
+        logic [36:0] vpn;
+        bit known;
+        do begin
+          vpn = region | 37'(random_range(0, 511));
+          known = 0;
+          for (int j = 0; j < k; j++)
+            if (vpns[j] == vpn)
+              known = 1;
+        end while (known);
+        if (k < PAGES)
+          vpns[k] = vpn;
+        else
+          target = vpn;
+      end
+
+      scope = INVALIDATE_PAGE;
+      inval_size = PAGE_4K;
+      ctx = CTX_A;
+      remap = 0;
+      covered = 0;
+      faulted = 0;
+      offered = 0;
+      release_delay = -1;
+      case (trial)
+        0: begin
+          inval_size = PAGE_2M;
+          target = region ^ (37'(1) << 9);
+          text = "the next 2 MiB region";
+        end
+        1: begin
+          target = vpns[0] ^ (37'(1) << 36);
+          text = "a page that differs in VPN bit 36";
+        end
+        2: begin
+          ctx = CTX_B;
+          inval_size = PAGE_64K;
+          target = vpns[0];
+          text = "the same region of context B";
+        end
+        3: begin
+          scope = INVALIDATE_CONTEXT;
+          ctx = CTX_B;
+          text = "context B";
+        end
+        4: begin
+          scope = INVALIDATE_CONTEXT;
+          ctx = CTX_B;
+          release_delay = 40;
+          text = "context B, answered during the sweep";
+        end
+        5: begin
+          ctx = CTX_B;
+          target = vpns[0];
+          faulted = 1;
+          text = "the same region of context B, the walks faulting";
+        end
+        6: begin
+          scope = INVALIDATE_ALL;
+          remap = 1;
+          covered = 1;
+          text = "every context";
+        end
+        7: begin
+          scope = INVALIDATE_CONTEXT;
+          remap = 1;
+          covered = 1;
+          text = "their context";
+        end
+        8: begin
+          remap = 1;
+          covered = 1;
+          text = "another 4 KiB page of their 2 MiB translation";
+        end
+        9: begin
+          inval_size = PAGE_64K;
+          remap = 1;
+          covered = 1;
+          text = "a 64 KiB page of their 2 MiB translation";
+        end
+        10: begin
+          covered = 1;
+          text = "another 4 KiB page of their 2 MiB region";
+        end
+        default: begin
+          scope = INVALIDATE_CONTEXT;
+          remap = 1;
+          offered = 1;
+          text = "their context, one walk offered and fifteen queued";
+        end
+      endcase
+      $display("[%0d] inval_stream: %0d walks in flight at a scope %0d invalidation of %s", edge_count, PAGES, scope, text);
+
+      // The walks read the page table as the walker takes them.
+      if (!faulted)
+        foreach (vpns[k])
+          ids[k] = size == PAGE_4K ? map_random(CTX_A, vpns[k], PAGE_4K)
+                                   : (k == 0 ? map_random(CTX_A, region, PAGE_2M) : ids[0]);
+      u_walker.request_ready_percent = offered ? 0 : 100;
+      foreach (vpns[k]) begin
+        if (!offered)
+          u_walker.hold_page(CTX_A, vpns[k], PAGE_4K);
+        send(k % SMS, CTX_A, va_in(vpns[k], PAGE_4K), random_access());
+      end
+      for (int i = 0; i < 300 && u_walker.outstanding_walks() < PAGES && !(offered && i >= 100); i++)
+        wait_edges(1);
+      if (u_walker.outstanding_walks() != (offered ? 0 : PAGES))
+        fail($sformatf("inval_stream: %0d walks held, %0d expected", u_walker.outstanding_walks(),
+                       offered ? 0 : PAGES));
+      foreach (vpns[k])
+        walks_before[k] = walks_for_page[page_key(CTX_A, vpns[k])];
+      wakes_before = wake_total;
+      records_before = records_seen;
+      if (remap)
+        foreach (vpns[k])
+          ids[k] = size == PAGE_4K ? map_random(CTX_A, vpns[k], PAGE_4K)
+                                   : (k == 0 ? map_random(CTX_A, region, PAGE_2M) : ids[0]);
+
+      // invalidate, then answer the walks
+      fork
+        invalidate(scope, ctx, target, inval_size);
+        begin
+          wait (csr_req && csr_addr == REG_INVAL_CMD);
+          if (release_delay >= 0) begin
+            wait_edges(release_delay);
+            foreach (vpns[k])
+              void'(u_walker.release_page(CTX_A, vpns[k], PAGE_4K, edge_count));
+          end
+        end
+      join
+      if (release_delay < 0)
+        foreach (vpns[k])
+          void'(u_walker.release_page(CTX_A, vpns[k], PAGE_4K, edge_count));
+      u_walker.request_ready_percent = 100;
+
+      // the faults are recorded and their warps sleep until the pages are mapped and replayed
+      if (faulted) begin
+        wait_edges(100);
+        if (records_seen - records_before != PAGES || busy_warps(0) != PAGES / SMS)
+          fail($sformatf("inval_stream: faults of %0d walks outside the invalidation gave %0d records with %0d warps asleep in SM 0, expected %0d and %0d",
+                         PAGES, records_seen - records_before, busy_warps(0), PAGES, PAGES / SMS));
+        foreach (u_faults.records[r]) begin
+          bit known = 0;
+          foreach (vpns[k])
+            if (u_faults.records[r].vpn == vpns[k] && u_faults.records[r].slice == 3'(k % SMS))
+              known = 1;
+          if (!known || u_faults.records[r].ctx != CTX_A)
+            fail($sformatf("inval_stream: fault record for ctx %h VPN %h slice %0d, which no held walk of context %h has",
+                           u_faults.records[r].ctx, u_faults.records[r].vpn, u_faults.records[r].slice, CTX_A));
+        end
+        u_faults.records.delete();
+        foreach (vpns[k])
+          ids[k] = map_random(CTX_A, vpns[k], PAGE_4K);
+        u_faults.request_replay(1, CTX_A);
+      end
+      wait_quiet(2000, "inval_stream walks across an invalidation");
+
+      // Only the walk that was offered is stale, and it walks again after its wake.
+      if (offered) begin
+        int taken = 0;
+        foreach (vpns[k])
+          taken += walks_for_page[page_key(CTX_A, vpns[k])] - walks_before[k];
+        if (taken != PAGES + 1 || wake_total - wakes_before != PAGES + 1)
+          fail($sformatf("inval_stream: %0d walks taken and %0d wakes for one walk offered and %0d queued at a scope 1 invalidation, expected %0d and %0d",
+                         taken, wake_total - wakes_before, PAGES - 1, PAGES + 1, PAGES + 1));
+
+      // A large page's fill wakes the warps of every page in it, so only 4 KiB pages are counted.
+      end else if (size == PAGE_4K) begin
+        foreach (vpns[k])
+          if (walks_for_page[page_key(CTX_A, vpns[k])] - walks_before[k] != (covered || faulted ? 1 : 0))
+            fail($sformatf("inval_stream: VPN %h walked %0d more times after a walk in flight at a scope %0d invalidation of %s, expected %0d",
+                           vpns[k], walks_for_page[page_key(CTX_A, vpns[k])] - walks_before[k], scope, text,
+                           covered || faulted ? 1 : 0));
+        if (wake_total - wakes_before != PAGES * (covered ? 2 : 1))
+          fail($sformatf("inval_stream: %0d wakes for %0d walks in flight at a scope %0d invalidation of %s, expected %0d",
+                         wake_total - wakes_before, PAGES, scope, text, PAGES * (covered ? 2 : 1)));
+      end
+
+      // the retries installed the translations, which other slices also get
+      foreach (vpns[k]) begin
+        send_hit(k % SMS, CTX_A, va_in(vpns[k], PAGE_4K), ids[k]);
+        send((k + 3) % SMS, CTX_A, va_in(vpns[k], PAGE_4K), random_access(), 0, ids[k]);
+      end
+      wait_quiet(1000, "inval_stream after the walks");
+    end
+  endtask
+
+  // Eight slices read a remapped page of their own bank from the L2, one cycle apart around a scope 0 command, and
+  // the hits wait at the collector while fifteen more invalidations pass that cover none of them. Walker responses
+  // that match no walk take every other broadcast slot and replays the rest. A walker that answers only its own
+  // walks leaves free slots during every sweep, so only such responses hold a hit through sweeps. A read just
+  // before the bank's clear reaches the collector after the broadcast, so the first command does not mark it and it
+  // carries the old epoch. After sixteen commands that epoch is the top's again, so every held hit must have been
+  // marked stale by then. Every page is walked again once, and no PA of the old translations is returned.
+  task automatic hits_held_through_stream();
+    localparam int EPOCHS = 16;
+    localparam int FIRST_READ = 0;
+    logic [36:0] pages [SMS];
+    int ids [SMS];
+    int walks_before [SMS];
+    int held;
+    longint aligned;
+
+    $display("[%0d] inval_stream: L2 hits of every bank held through %0d invalidations", edge_count, EPOCHS);
+    u_walker.delay_min = 1;
+    u_walker.delay_max = 4;
+    foreach (pages[b]) begin
+      pages[b] = new_page(PAGE_4K, b);
+      void'(map_random(CTX_E, pages[b], PAGE_4K));
+      send((b + 4) % SMS, CTX_E, va_in(pages[b], PAGE_4K));
+    end
+    wait_quiet(1000, "inval_stream pages in the L2");
+    foreach (pages[b]) begin
+      ids[b] = map_random(CTX_E, pages[b], PAGE_4K);
+      walks_before[b] = walks_for_page[page_key(CTX_E, pages[b])];
+    end
+
+    // The command's request rises at the reg_clk edge four cycles after the aligned one, and the reads follow it.
+    u_walker.stray_responses = 1;
+    for (int i = 0; i < 4000; i++)
+      u_faults.request_replay(0, '0);
+    wait_edges(20);
+    @(posedge reg_clk);
+    aligned = edge_count;
+    foreach (pages[b])
+      send(b, CTX_E, va_in(pages[b], PAGE_4K), ACCESS_READ, aligned + 4 + FIRST_READ + b);
+    wait_edges(2);
+    for (int i = 0; i < EPOCHS; i++) begin
+      logic [1:0] scope;
+      logic [7:0] ctx;
+      logic [36:0] vpn;
+      scope = i == 0 ? INVALIDATE_ALL : (i % 3 == 0 ? INVALIDATE_CONTEXT : INVALIDATE_PAGE);
+      ctx = i % 3 == 2 ? CTX_E : CTX_B;
+      vpn = i % 3 == 2 ? pages[i % SMS] ^ (37'(1) << 36) : pages[i % SMS];
+      invalidate(scope, ctx, vpn, PAGE_4K);
+    end
+
+    // the hits read before the clear still wait
+    held = 0;
+    foreach (pages[b])
+      for (int w = 0; w < warp_count; w++)
+        if (warps[b][w].state == BUSY && warps[b][w].ctx == CTX_E)
+          held++;
+    $display("[%0d] inval_stream: %0d L2 hits held, %0d stray responses and %0d replays taken, releasing", edge_count,
+             held, u_walker.strays, u_faults.replays_sent);
+    if (held == 0)
+      fail("inval_stream: no L2 hit waited at the collector through the invalidations");
+    u_walker.stray_responses = 0;
+    u_faults.replays.delete();
+    wait_quiet(1000, "inval_stream held L2 hits");
+
+    // The first command cleared the L2, so each page is walked once more, and nothing from before it is returned.
+    foreach (pages[b])
+      if (walks_for_page[page_key(CTX_E, pages[b])] - walks_before[b] != 1)
+        fail($sformatf("inval_stream: the page of bank %0d walked %0d times after the scope 0 command, expected 1", b,
+                       walks_for_page[page_key(CTX_E, pages[b])] - walks_before[b]));
+    foreach (pages[b]) begin
+      send_hit(b, CTX_E, va_in(pages[b], PAGE_4K), ids[b]);
+      send((b + 1) % SMS, CTX_E, va_in(pages[b], PAGE_4K), random_access(), 0, ids[b]);
+    end
+    wait_quiet(1000, "inval_stream after the held L2 hits");
   endtask
 
   // every register
@@ -3670,6 +4135,8 @@ module tlb_cluster_tb;
       "faults": run_faults();
       "stale_fault": run_stale_fault();
       "inval": run_inval();
+      "inval_scope3": run_inval_scope3();
+      "inval_stream": run_inval_stream();
       "csr": run_csr();
       "core_reset": run_core_reset();
       "reg_reset": run_reg_reset();

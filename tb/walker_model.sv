@@ -32,6 +32,12 @@ module walker_model (
   bit  hold_all = 0;
   bit  oldest_first = 0;
 
+  // Responses for a context that no walk uses fill every response slot that the walks leave free. The cluster
+  // takes and drops them, and a dropped response still holds its broadcast slot.
+  bit         stray_responses = 0;
+  logic [7:0] stray_ctx = 8'hff;
+  int         strays = 0;
+
   typedef struct {
     logic [3:0]  tag;
     logic [36:0] vpn;
@@ -153,8 +159,11 @@ module walker_model (
           walks.delete(i);
           break;
         end
+      if (walk_rsp_ctx == stray_ctx)
+        strays++;
+      else
+        answered++;
       walk_rsp_valid = 0;
-      answered++;
     end
 
     // present the next answer
@@ -171,6 +180,8 @@ module walker_model (
         end
       if (pick >= 0)
         present(walks[pick]);
+      else if (stray_responses)
+        present_stray();
     end
 
     walk_req_ready = chance(request_ready_percent);
@@ -193,6 +204,17 @@ module walker_model (
       walk_rsp_size = 2'(random_range(0, 2));
       walk_rsp_perm = 3'(random_range(0, 7));
     end
+  endtask
+
+  task automatic present_stray();
+    walk_rsp_valid = 1;
+    walk_rsp_tag = 4'(random_range(0, 15));
+    walk_rsp_vpn = 37'(random64());
+    walk_rsp_ctx = stray_ctx;
+    walk_rsp_fault = 0;
+    walk_rsp_ppn = 35'(random64());
+    walk_rsp_size = PAGE_4K;
+    walk_rsp_perm = 3'b111;
   endtask
 
 endmodule
