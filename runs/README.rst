@@ -14,3 +14,6 @@ slice 0, through the OR of the eight banks' grants along the band.
 
 ``signoff.csv`` is written by sign-off's ``--record`` runs, and ``scan-shift.rst``, ``flat-timing.rst`` and
 ``targets.rst`` record the project's own checks.
+
+``invalidation-rules.rst`` records the bench runs that show the scope 3 and stale-walk faults on the old RTL and
+their absence on the mended one.
