@@ -16,17 +16,18 @@ Running the models
 
 Run ``make model`` from the top of the checkout. Each model is translated by rumur into a C verifier, compiled with
 ``cc -O2 -mcx16`` and run on two threads with a limit of 300 seconds. The target fails when a property fails, when
-a cover is never reached or when the limit is hit. The full output stays in ``build/murphi/NAME.log``.
+a cover is never reached or when the limit is hit. The full output stays in ``build/murphi/NAME.log``. The runs
+below used rumur 2025.02.02 from the Debian package ``rumur``.
 
 ============== ========== ============ ======================= ======
 Model          States     Rules fired  Time on two threads     Result
 ============== ========== ============ ======================= ======
-messages       6,397,137  39,732,848   171 to 211 s            pass
-fill_pipeline  1,296,363  12,471,678   105 to 134 s            pass
+messages       6,040,465  34,660,892   136 to 140 s            pass
+fill_pipeline  1,296,363  12,471,678   83 to 86 s              pass
 ============== ========== ============ ======================= ======
 
 Every protocol rule under check is a constant that you can turn off, to see the check fail. For example,
-``make model MODEL_BREAK=EPOCH_COMPARE`` stops the message model after about 10,000 states with ``invariant "no
+``make model MODEL_BREAK=EPOCH_COMPARE`` stops the message model after about 8,000 states with ``invariant "no
 micro-TLB holds a translation removed by a completed invalidation" failed``, and make fails. ``MODEL_EPOCHS=N``
 sets the number of epoch values.
 
@@ -34,7 +35,11 @@ sets the number of epoch values.
 Switch                 Model          Property that fails with the rule off
 ====================== ============== ===================================================================
 EPOCH_COMPARE          both           a micro-TLB or CAM entry holds a translation removed by an invalidation
-STALE_MARKING          messages       a fill reaches the broadcast with an epoch older than the last two
+STALE_MARKING          messages       a fill read before the last invalidation carries the current epoch
+SCOPE_COVER            messages       a fill read before the last invalidation carries the current epoch
+COVERED_ONLY           messages       four covers are never reached, among them a micro-TLB install of a
+                                      walk that an invalidation passed
+EVERY_HIT_MARKED       messages       a fill reaches the broadcast with an epoch older than the last two
 WALK_IDLE_RULE         messages       a walker response from before the reset is taken for a new walk
 DONE_CLEARED_AT_START  messages       software reads INVAL_DONE before its invalidation has completed
 SINGLE_COMPARE         fill_pipeline  a hit returns a translation that is not its own page's
@@ -45,6 +50,9 @@ MATCH_MASK             fill_pipeline  a page-match vector acts on a free pending
 ``MODEL_EPOCHS=2``     messages       a micro-TLB holds a translation removed by an invalidation
 ====================== ============== ===================================================================
 
+With SCOPE_COVER off, only a scope 0 invalidation marks walks stale. With COVERED_ONLY off, every invalidation marks
+every walk in flight. With EVERY_HIT_MARKED off, an invalidation marks only the waiting L2 hits that it covers.
+
 Message model
 -------------
 
@@ -53,7 +61,8 @@ Element                          Size in the model
 ================================ =======================================================================
 slices                           2, each with one warp, one micro-TLB entry and one pending entry
 L2                               one bank with one set for each page
-pages and contexts               2 pages, 1 context
+pages and contexts               2 pages, each the only page of its context
+invalidation commands            scope 0, and scope 1 or 2 for either page
 page walker                      2 walks held, answered in any order
 L2 results                       one on its way to the collector, one queued at the top
 fault buffer                     one record and the overflow flag
@@ -61,15 +70,22 @@ epoch values                     4
 ================================ =======================================================================
 
 A miss goes to the bank, which answers no lookup during its sweep. A hit travels to the collector and then waits
-in the top's queue for the broadcast. A miss queues a walk unless one for the page is queued or in flight. The
-walker reads the page table when it takes the walk, and each response is broadcast as it is accepted. The
-broadcast reaches every slice and the bank in one order. A slice wakes its pending entries at once but installs
-later, so an invalidation can arrive between the two. The L2 write is made at the broadcast when the fill's epoch
-equals the bank's copy.
+in the top's queue for the broadcast, with the bank's epoch at the lookup. A miss queues a walk unless one for the
+page is queued or in flight. The walker reads the page table when it takes the walk, and each response is
+broadcast as it is accepted, with the top's epoch at that point. The broadcast reaches every slice and the bank in
+one order. A slice wakes its pending entries at once but installs later, so an invalidation can arrive between the
+two. The bank drops a walker fill during its sweep, and at other times stores it at the broadcast when the fill's
+epoch equals the bank's copy.
 
-Software remaps or unmaps a page, writes ``INVAL_CMD`` for it and reads ``STATUS`` until ``INVAL_DONE``. While its
-invalidation runs it may write ``INVAL_CMD`` again, which is refused. A fault handler maps every faulted page and
-requests a replay. One ``core_clk`` reset can happen at any point, with walks still at the walker.
+When an invalidation is broadcast, the top marks stale every L2 hit in its queue and the walks in flight that the
+command covers. Scope 0 covers every walk. Scopes 1 and 2 cover the walk of the named page, because each page is the
+only one of its context. A walk that the command does not cover is passed: it stays unmarked and is broadcast as
+usual.
+
+Software remaps or unmaps a page, writes an ``INVAL_CMD`` of scope 0, or of scope 1 or 2 for that page, and reads
+``STATUS`` until ``INVAL_DONE``. Just before its invalidation completes it may write ``INVAL_CMD`` again, which is
+refused, and it then writes the command once more. A fault handler maps every faulted page and requests a replay.
+One ``core_clk`` reset can happen at any point, with walks still at the walker.
 
 The model checks these properties:
 
@@ -81,8 +97,12 @@ The model checks these properties:
   faulted, a fault record, the overflow flag or a replay request,
 * one pending entry per page in a slice, and the epoch copies of the slices and the bank lag the top's epoch by
   at most one invalidation,
-* every fill that reaches the broadcast unmarked carries the current or the previous epoch, and the previous one
-  whenever it was read before the last invalidation. The fill-pipeline model relies on this.
+* every fill that reaches the broadcast unmarked carries the current or the previous epoch, and never the current
+  one when it was read before an invalidation that removes its page and has been broadcast. The fill-pipeline
+  model relies on this.
+
+Covers check that a walk in flight which an invalidation passes is installed in a micro-TLB, stored in L2 and,
+when it faults, recorded.
 
 Fill-pipeline model
 -------------------
@@ -140,12 +160,21 @@ These rules were needed to make the protocol work or to model it. The specificat
    It carries the bank's old epoch, and the slices refuse to install it. The model assumes that it reaches the
    collector before the invalidation completes. This holds because the path takes a cycle or two and an
    invalidation takes at least four.
-7. The bank stores a fill only when its epoch equals the bank's copy, so it stores nothing during a sweep.
-   Only the stale marking of walks in flight keeps an old walker fill out of L2 (counterexample 3).
+7. The bank stores no fill during its sweep, and at other times only one whose epoch equals the bank's copy. A
+   walker fill carries the top's epoch at its broadcast, so only the stale marking of walks in flight keeps a
+   translation that was read before an invalidation out of the micro-TLBs and L2 (counterexample 3).
 8. A wake frees waiting and faulted entries alike. A fault adds a record only when no record of its page is in
    the buffer.
 9. A ``core_clk`` reset during an invalidation leaves ``INVAL_BUSY`` and ``INVAL_DONE`` both low. Software must
    take this as complete, because the reset dropped every translation.
+10. An invalidation marks a walk in flight stale only when its scope covers it: scope 0 (and 3) every walk, scope 1
+    those of its context, and scope 2 those of its context whose VPN equals the invalidated VPN above 2 MiB. Every
+    translation that the slices and banks remove must be covered (counterexample 3). A walk that the command passes
+    installs, with the top's epoch at its response.
+11. Every L2 hit waiting in the collector is marked at every invalidation, whatever its scope. A hit that an
+    invalidation passed would keep the epoch of its lookup and fail every slice's compare anyway. It could wait in
+    the collector behind a miss that the walk queue cannot take, for as long as the walker holds all 16 walks, and
+    after 16 invalidations its epoch would pass the compare again (counterexample 11).
 
 How the RTL meets these rules
 -----------------------------
@@ -185,31 +214,30 @@ cycles, while another warp of the slice misses on a third page.
 
 **2. Epoch counter of one bit** (``MODEL_EPOCHS=2``). ::
 
-   slice 0 misses page 0, and the walk fills the L2 and slice 0 (install pending)
-   slice 0 misses page 0 again, and the L2 hit is on its way to the collector
-   an invalidation of page 1 is broadcast while the hit is not yet queued, so it is
-     not marked stale and carries the previous epoch
+   slice 1 misses page 1, and the walk fills the L2 and slice 1
+   slice 0 misses page 1, and the L2 hit is on its way to the collector
+   software unmaps page 1 and invalidates every page while the hit is not yet queued,
+     so it is not marked stale and carries the previous epoch
    the invalidation completes, and the hit is broadcast and waits to install in slice 0
-   software unmaps page 0 and invalidates it, and with one bit the slice's new epoch
-     equals the hit's epoch
+   software writes the command again after a refusal, and with one bit the slice's new
+     epoch equals the hit's epoch
    the hit installs, and the micro-TLB holds a translation that was removed
 
 Bench run to add: an L2 hit on its way to the collector as an invalidation is broadcast, broadcast after that
 invalidation completes, and an invalidation of its page broadcast within two cycles after it. The page must miss
 afterwards.
 
-**3. Walks in flight not marked stale** (``STALE_MARKING``, with the epoch assertion at the broadcast removed). ::
+**3. Walks in flight not marked stale** (``STALE_MARKING``). ::
 
    slice 1 misses page 1 and a walk is sent
-   software unmaps page 1 and invalidates it, and the bank's epoch copy stays behind
-     until its sweep ends
-   the bank sweeps the set of page 1
-   the walk's response, read before the invalidation, is broadcast as a fill, and the
-     slice refuses it, but its epoch equals the bank's copy, so the L2 stores it
-   the sweep ends, and the invalidation completes with the translation in L2
+   software unmaps page 1 and invalidates every page
+   the invalidation is broadcast, and the walk in flight is not marked
+   the walk's response, read before the invalidation, is broadcast as a fill with the
+     top's epoch, which every slice and, once the sweep has ended, the bank accept
 
-Bench run to add: a walk sent before a page invalidation and answered during the sweep, after its set has been
-swept. A later miss on the page must miss in L2 and walk again.
+``SCOPE_COVER`` fails in the same way when software invalidates the context of page 1. Bench run to add: a walk sent
+before an invalidation of its context, and one sent before an invalidation of its page, each answered after the
+broadcast. Each response must be broadcast as a wake, and a later miss on the page must walk again.
 
 **4. No epoch compare at the install** (``EPOCH_COMPARE``). ::
 
@@ -281,12 +309,30 @@ Bench run to add: reset the core with a walk in flight, miss on the same page, a
 
 **10. INVAL_DONE still set after a write** (``DONE_CLEARED_AT_START``). ::
 
-   software invalidates page 1 and reads INVAL_DONE
-   software remaps page 1 and writes INVAL_CMD again
+   software invalidates every page, and its second write of the command is refused
+     just before the invalidation completes
+   software reads INVAL_REFUSED and writes the command again
    software reads STATUS at once and sees INVAL_DONE of the first invalidation
 
 Bench run to add: write ``INVAL_CMD`` after a completed invalidation and read ``STATUS`` in the next access.
 ``INVAL_DONE`` must read 0.
+
+**11. L2 hits marked only when covered** (``EVERY_HIT_MARKED``, with the assertion on epochs older than the last two
+removed). ::
+
+   slice 1 misses page 1, the walk fills the L2 and slice 1, and slice 0 misses page 1
+     and hits in L2
+   software unmaps page 1 and invalidates every page while the hit is on its way to
+     the collector, so the hit is not marked and lags one epoch
+   three invalidations of the context of page 0 pass the hit in the queue, and with
+     four epoch values its epoch equals the top's again
+   the hit, read before the first invalidation, is broadcast as a fill with the
+     current epoch, and every slice would install it
+
+With the assertion in place, the run stops as soon as a hit that two invalidations have passed reaches the
+broadcast. With the RTL's 4-bit counter, 15 invalidations would have to pass the hit in the queue. The cluster
+testbench holds L2 hits in the collector while 16 invalidations pass, with walker fills and replays taking the
+broadcast slots.
 
 What the models leave out
 -------------------------
@@ -296,7 +342,10 @@ The message model was cut to finish within five minutes, and it leaves out the f
 * more than two walks, L2 results and installs under way at once, and more than one ordinary walk in flight,
 * a walk tag other than the page (one walk per page is in flight, so the reuse of a tag for one page after a
   reset is kept),
-* context and full invalidations, and a replay of one context (software invalidates single pages),
+* a context with two pages, so a scope 1 command and the compare above 2 MiB of a scope 2 command each reach one
+  page alone, and a replay of one context,
+* a refused write to ``INVAL_CMD`` at any time but just before the invalidation completes. It changes nothing but
+  ``INVAL_REFUSED``, and software that reads it while its own invalidation runs goes on waiting,
 * remaps after the reset, and a second reset,
 * the bank's two-cycle read and write of a fill, the crossbar's grants and credits, the PA port and the clock
   crossing of the register port,

@@ -16,6 +16,9 @@ const
   -- protocol rules under check; make model MODEL_BREAK=NAME sets one false
   EPOCH_COMPARE: true;
   STALE_MARKING: true;
+  SCOPE_COVER: true;
+  COVERED_ONLY: true;
+  EVERY_HIT_MARKED: true;
   WALK_IDLE_RULE: true;
   DONE_CLEARED_AT_START: true;
 
@@ -35,6 +38,16 @@ type
   -- invalidation started, DEAD before one that has completed
   Age: enum { FRESH, OLD, DEAD };
 
+  -- INVAL_CMD scopes. Each page is the only one in its context.
+  Scope: enum { SCOPE_ALL, SCOPE_CONTEXT, SCOPE_PAGE };
+
+  -- an INVAL_CMD held as the pages that the slices and banks remove and the
+  -- pages whose walks in flight the top marks stale
+  Command: record
+    removes: array [Page] of boolean;
+    covers: array [Page] of boolean;
+  end;
+
   UtlbEntry: record
     valid: boolean;
     page: Page;
@@ -51,12 +64,13 @@ type
 
   WarpState: enum { IDLE, WAITING };
 
-  -- a fill on its way to a micro-TLB write
+  -- a fill on its way to a micro-TLB write, with the ghost flag of its walk
   Write: record
     valid: boolean;
     page: Page;
     age: Age;
     epoch: Epoch;
+    overtaken: boolean;
   end;
 
   Slice: record
@@ -87,10 +101,12 @@ type
 
   WalkState: enum { WALK_NONE, WALK_QUEUED, WALK_ISSUED };
 
+  -- A walker fill carries the top's epoch at its broadcast, so a walk keeps no
+  -- epoch. The ghost flag overtaken marks a walk that an invalidation passed.
   Walk: record
     state: WalkState;
-    epoch: Epoch;
     stale: boolean;
+    overtaken: boolean;
   end;
 
   -- the walk tag is the page, since one walk per page is in flight
@@ -127,13 +143,13 @@ var
 
   inval_busy: boolean;
   inval_sent: boolean;
-  inval_page: Page;
+  inval: Command;
   inval_done: boolean;
   inval_refused: boolean;
 
   mapped: array [Page] of boolean;
   software: SoftwareState;
-  software_page: Page;
+  software_command: Command;
   software_inval_running: boolean;
   resets: 0..1;
 
@@ -146,7 +162,17 @@ end;
 
 function InScope(page: Page): boolean;
 begin
-  return inval_page = page;
+  return inval.removes[page];
+end;
+
+function WalkStale(page: Page): boolean;
+begin
+  return STALE_MARKING & (inval.covers[page] | !COVERED_ONLY);
+end;
+
+function HitStale(page: Page): boolean;
+begin
+  return STALE_MARKING & (inval.covers[page] | EVERY_HIT_MARKED);
 end;
 
 function InstallRoom(): boolean;
@@ -213,22 +239,44 @@ begin
   undefine w.page;
   undefine w.age;
   undefine w.epoch;
+  w.overtaken := false;
 end;
 
-procedure SetWrite(var w: Write; page: Page; age: Age; e: Epoch);
+procedure SetWrite(var w: Write; page: Page; age: Age; e: Epoch; overtaken: boolean);
 begin
   assert !w.valid "fill overruns a write in progress";
   w.valid := true;
   w.page := page;
   w.age := age;
   w.epoch := e;
+  w.overtaken := overtaken;
 end;
 
 procedure ClearWalk(var w: Walk);
 begin
   w.state := WALK_NONE;
-  undefine w.epoch;
   w.stale := false;
+  w.overtaken := false;
+end;
+
+procedure ClearCommand(var c: Command);
+begin
+  undefine c;
+end;
+
+-- decode a command for the context or the page of named; with one page in
+-- each context, both reach that page alone
+procedure DecodeCommand(var c: Command; scope: Scope; named: Page);
+begin
+  for p: Page do
+    if scope = SCOPE_ALL then
+      c.removes[p] := true;
+      c.covers[p] := true;
+    else
+      c.removes[p] := p = named;
+      c.covers[p] := SCOPE_COVER & p = named;
+    end;
+  end;
 end;
 
 procedure ClearWalker(var w: WalkerEntry);
@@ -292,17 +340,22 @@ begin
   end;
 end;
 
--- write to INVAL_CMD: invalidate one page
+-- write to INVAL_CMD
 
-procedure WriteInvalCommand(page: Page);
+procedure RefuseInvalCommand();
+begin
+  cover "INVAL_CMD write refused" true;
+  inval_refused := true;
+end;
+
+procedure WriteInvalCommand(command: Command);
 begin
   if inval_busy then
-    cover "INVAL_CMD write refused" true;
-    inval_refused := true;
+    RefuseInvalCommand();
   else
     inval_busy := true;
     inval_sent := false;
-    inval_page := page;
+    inval := command;
     if DONE_CLEARED_AT_START then
       inval_done := false;
     end;
@@ -325,7 +378,7 @@ end;
 
 -- broadcast commands, seen by every slice and the bank in one order
 
-procedure BroadcastFill(page: Page; age: Age; e: Epoch; l2_write: boolean);
+procedure BroadcastFill(page: Page; age: Age; e: Epoch; l2_write: boolean; overtaken: boolean);
 var
   matched: boolean;
 begin
@@ -342,12 +395,15 @@ begin
       end;
     end;
     if matched then
-      SetWrite(slice[s].install, page, age, e);
+      SetWrite(slice[s].install, page, age, e, overtaken);
     end;
   end;
-  if l2_write & (!EPOCH_COMPARE | e = bank.epoch) then
+
+  -- the bank drops a fill during its sweep, and compares the epoch otherwise
+  if l2_write & !bank.sweeping & (!EPOCH_COMPARE | e = bank.epoch) then
     l2[page].valid := true;
     l2[page].age := age;
+    cover "L2 stores the fill of a walk that an invalidation passed" overtaken;
   end;
   cover "L2 write refused by the epoch compare" l2_write & e != bank.epoch;
   cover "L2 result with an old epoch reaches the broadcast" e != 0;
@@ -410,11 +466,6 @@ begin
     end;
   end;
   bank.epoch := Older(bank.epoch);
-  for p: Page do
-    if walk[p].state = WALK_ISSUED & !walk[p].stale then
-      walk[p].epoch := Older(walk[p].epoch);
-    end;
-  end;
   if l2_transit_valid then
     l2_transit.epoch := Older(l2_transit.epoch);
   end;
@@ -424,21 +475,24 @@ begin
     end;
   end;
 
-  -- mark walks in flight and queued L2 hits stale, but not one still on its way
-  -- from the bank
-  if STALE_MARKING then
-    for p: Page do
-      if walk[p].state = WALK_ISSUED then
+  -- mark the walks in flight that the command covers, and the queued L2 hits,
+  -- but not a hit still on its way from the bank
+  for p: Page do
+    if walk[p].state = WALK_ISSUED & !walk[p].stale then
+      if WalkStale(p) then
         walk[p].stale := true;
-        undefine walk[p].epoch;
+        walk[p].overtaken := false;
+      else
+        cover "walk in flight passed by an invalidation" true;
+        walk[p].overtaken := true;
       end;
     end;
-    for i: 0..L2_HIT_DEPTH-1 do
-      if i < l2_hit_count then
-        l2_hits[i].stale := true;
-        undefine l2_hits[i].age;
-        undefine l2_hits[i].epoch;
-      end;
+  end;
+  for i: 0..L2_HIT_DEPTH-1 do
+    if i < l2_hit_count & !l2_hits[i].stale & HitStale(l2_hits[i].page) then
+      l2_hits[i].stale := true;
+      undefine l2_hits[i].age;
+      undefine l2_hits[i].epoch;
     end;
   end;
 
@@ -514,7 +568,7 @@ begin
   -- STATUS resets to 0
   inval_busy := false;
   inval_sent := false;
-  undefine inval_page;
+  ClearCommand(inval);
   inval_done := false;
   inval_refused := false;
   software_inval_running := false;
@@ -532,7 +586,7 @@ begin
     mapped[p] := true;
   end;
   software := SW_IDLE;
-  undefine software_page;
+  ClearCommand(software_command);
   resets := 0;
 end;
 
@@ -627,8 +681,8 @@ ruleset p: Page; i: WalkerSlot do
   ==>
   begin
     walk[p].state := WALK_ISSUED;
-    walk[p].epoch := 0;
     walk[p].stale := false;
+    walk[p].overtaken := false;
 
     -- the walker reads the page table as it takes the walk
     walker[i].valid := true;
@@ -656,9 +710,10 @@ ruleset i: WalkerSlot; p: Page do
         cover "stale walk broadcast as a wake" true;
         BroadcastWake(p);
       elsif walker[i].fault then
+        cover "fault of a walk that an invalidation passed is recorded" walk[p].overtaken;
         BroadcastFault(p);
       else
-        BroadcastFill(p, walker[i].age, walk[p].epoch, true);
+        BroadcastFill(p, walker[i].age, 0, true, walk[p].overtaken);
       end;
       ClearWalk(walk[p]);
     else
@@ -700,7 +755,7 @@ begin
     cover "stale L2 hit broadcast as a wake" true;
     BroadcastWake(l2_hits[0].page);
   else
-    BroadcastFill(l2_hits[0].page, l2_hits[0].age, l2_hits[0].epoch, false);
+    BroadcastFill(l2_hits[0].page, l2_hits[0].age, l2_hits[0].epoch, false, false);
   end;
   PopL2Hit();
 end;
@@ -737,6 +792,7 @@ ruleset s: SliceId; v: UtlbIndex do
         slice[s].utlb[target].valid := true;
         slice[s].utlb[target].page := item.page;
         slice[s].utlb[target].age := item.age;
+        cover "micro-TLB installs the fill of a walk that an invalidation passed" item.overtaken;
       end;
     end;
     ClearWrite(slice[s].install);
@@ -765,28 +821,44 @@ endruleset;
 
 -- every micro-TLB cleared with no install in flight, and the sweep ended; an
 -- L2 result on its way to the collector lands sooner than any invalidation ends
-rule "invalidation completes"
-  inval_busy & inval_sent & !bank.sweeping & InstallRoom() & !l2_transit_valid
-==>
-begin
-  AgeAll(OLD, DEAD);
-  software_inval_running := false;
-  inval_busy := false;
-  inval_sent := false;
-  inval_done := true;
-  undefine inval_page;
-end;
 
--- software remaps or unmaps a page, invalidates it and waits for INVAL_DONE
+-- A refused write changes nothing but INVAL_REFUSED, and software that reads
+-- it while its own invalidation runs just goes on waiting. The model therefore
+-- makes software's second write only at the end, where it must be repeated.
+ruleset refused: boolean do
+  rule "invalidation completes"
+    inval_busy & inval_sent & !bank.sweeping & InstallRoom() & !l2_transit_valid
+    & (refused -> (software = SW_WAIT & software_inval_running & !inval_refused))
+  ==>
+  begin
+    if refused then
+      RefuseInvalCommand();
+    end;
+    AgeAll(OLD, DEAD);
+    software_inval_running := false;
+    inval_busy := false;
+    inval_sent := false;
+    inval_done := true;
+    ClearCommand(inval);
 
-ruleset p: Page; m: boolean do
+    -- software keeps its command only to write it again after a refusal
+    if !inval_refused then
+      ClearCommand(software_command);
+    end;
+  end;
+endruleset;
+
+-- software remaps or unmaps a page, writes a command that removes it and
+-- waits for INVAL_DONE
+
+ruleset p: Page; m: boolean; scope: Scope do
   rule "software remaps a page"
     software = SW_IDLE & resets = 0
   ==>
   begin
     mapped[p] := m;
     software := SW_MUST_INVAL;
-    software_page := p;
+    DecodeCommand(software_command, scope, p);
   end;
 endruleset;
 
@@ -795,7 +867,7 @@ rule "software writes INVAL_CMD"
 ==>
 begin
   software_inval_running := !inval_busy;
-  WriteInvalCommand(software_page);
+  WriteInvalCommand(software_command);
   software := SW_WAIT;
 end;
 
@@ -814,16 +886,8 @@ begin
     assert !software_inval_running "software reads INVAL_DONE before its invalidation has completed";
     cover "software finds both status bits low after a reset" !inval_done;
     software := SW_IDLE;
-    undefine software_page;
+    ClearCommand(software_command);
   end;
-end;
-
--- a second write while the first runs is refused, so software must repeat it
-rule "software writes INVAL_CMD again"
-  software = SW_WAIT & inval_busy & !inval_refused
-==>
-begin
-  WriteInvalCommand(software_page);
 end;
 
 -- fault handler maps the faulted pages and asks for a replay
