@@ -21,15 +21,22 @@ $(SLICE_B0_BUILD)/stamps/$(1).sha: slice-b0-always
 	if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; echo "b0 $(1): inputs changed"; fi
 endef
 
-$(eval $(call slice_b0_stamp,eco,$(SLICE_TCL_BACKEND) flow/tlb_slice/eco_b0.tcl flow/tlb_slice/extract.tcl \
-  $(SLICE_SDC_FUNC) $(SLICE_B0_SDC)))
+$(eval $(call slice_b0_stamp,clock_guides,$(SLICE_TCL_BACKEND) flow/tlb_slice/eco_b0_clock_guides.tcl $(SLICE_B0_SDC)))
+$(eval $(call slice_b0_stamp,eco,$(SLICE_TCL_BACKEND) flow/tlb_slice/eco_b0.tcl flow/tlb_slice/clock_guides.tcl \
+  flow/tlb_slice/extract.tcl $(SLICE_SDC_FUNC) $(SLICE_B0_SDC)))
 $(eval $(call slice_b0_stamp,views,$(SLICE_TCL_COMMON) flow/tlb_slice/views.tcl constraints/tlb_slice.views.sdc))
 
 # The A0 scripts read and write $build/STAGE, with build the A0 folder, so the B0 stage is named relative to it.
 SLICE_B0_STAGE := ../tlb_slice_b0/6_final
 
+# Clock nets with a load over 67 ps at SS on the A0 wires, routed globally on M5 and M6 for the ECO's route
+$(SLICE_B0_BUILD)/eco_b0_clock.guide: $(SLICE_BUILD)/6_final.odb $(SLICE_BUILD)/6_final.spef \
+  $(SLICE_B0_BUILD)/stamps/clock_guides.sha
+	export SLICE_B0_CLOCK_IN=../tlb_slice/6_final; $(call slice_b0_run,flow/tlb_slice/eco_b0_clock_guides.tcl,eco_b0_clock_guides)
+
 # ECO on the routed A0 database, then the parasitics in a session of their own
-$(SLICE_B0_BUILD)/6_final.odb: $(SLICE_BUILD)/6_final.odb $(SLICE_BUILD)/6_final.spef $(SLICE_B0_BUILD)/stamps/eco.sha
+$(SLICE_B0_BUILD)/6_final.odb: $(SLICE_BUILD)/6_final.odb $(SLICE_BUILD)/6_final.spef $(SLICE_B0_BUILD)/eco_b0_clock.guide \
+  $(SLICE_B0_BUILD)/stamps/eco.sha
 	$(call slice_b0_run,flow/tlb_slice/eco_b0.tcl,eco_b0)
 	export SLICE_EXTRACT_STAGE=$(SLICE_B0_STAGE); $(call slice_b0_run,flow/tlb_slice/extract.tcl,extract)
 

@@ -384,6 +384,20 @@ foreach net [$block getNets] {
   }
   destroy_wires $net
 }
+
+# give the clock nets chosen on the A0 wires their guides on M5 and M6
+# The tree's leaf nets keep their A0 guides on M3 and M4, because the global router applies the clock layer range
+# only to nets that clock no register or macro. eco_b0_clock_guides.tcl routed the nets with a load over the
+# repair target alone on M5 and M6 ahead of this stage.
+source flow/tlb_slice/clock_guides.tcl
+set clock_chosen [read_clock_names $b0_build/eco_b0_clock.nets]
+if {[llength $clock_chosen]} {
+  set clock_guides [read_clock_guides $block $b0_build/eco_b0_clock.guide $clock_chosen]
+  lappend summary "$clock_guides guides on M5 and M6 for [llength $clock_chosen] clock nets: [join $clock_chosen { }]"
+} else {
+  lappend summary "no clock net has guides on M5 and M6"
+}
+puts [lindex $summary end]
 if {$unguided} {
   error "$unguided nets with more than one pin have no global route guide"
 }

@@ -20,47 +20,12 @@ set summary {}
 
 load_stage $in_stage.odb {}
 set block [ord::get_db_block]
-set file [open $b0_build/eco_b0_clock.nets]
-set chosen [lsearch -all -inline -not [split [read $file] \n] {}]
-close $file
+source flow/tlb_slice/clock_guides.tcl
+set chosen [read_clock_names $b0_build/eco_b0_clock.nets]
 
 if {[llength $chosen]} {
-  # Replace the chosen nets' guides by the file's (one line a guide: box, layer, via layer, congested), and take
-  # their wires off.
-  set tech [[ord::get_db] getTech]
-  set file [open $b0_build/eco_b0_clock.guide]
-  set net NULL
-  set guides 0
-  foreach line [split [read $file] \n] {
-    if {$line in {( ) ""}} {
-      continue
-    }
-    if {[llength $line] == 1} {
-      set net [$block findNet $line]
-      if {$net eq "NULL" || [lsearch -exact $chosen $line] < 0} {
-        error "eco_b0_clock.guide names $line, which is no chosen net"
-      }
-      foreach guide [$net getGuides] {
-        odb::dbGuide_destroy $guide
-      }
-      destroy_wires $net
-      continue
-    }
-    if {[llength $line] != 7 || $net eq "NULL"} {
-      error "unparsed line in eco_b0_clock.guide: $line"
-    }
-    lassign $line x0 y0 x1 y1 layer via_layer congested
-    odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via_layer] [odb::new_Rect $x0 $y0 $x1 $y1] $congested
-    incr guides
-  }
-  close $file
+  set guides [read_clock_guides $block $b0_build/eco_b0_clock.guide $chosen]
   lappend summary "$guides guides read for [llength $chosen] nets"
-  foreach name $chosen {
-    set net [$block findNet $name]
-    if {![llength [$net getGuides]] || [$net getWire] ne "NULL"} {
-      error "net $name has no new guides or still has wires"
-    }
-  }
   # The fill goes out for the route, as in the B0 ECO, and comes back after it.
   remove_fillers
   set drc_report $reports/eco_b0_clock_drc.rpt

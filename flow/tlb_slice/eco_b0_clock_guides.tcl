@@ -1,15 +1,15 @@
-# Slice B0 clock net reroute, first session: global routes on M5 and M6 for the clock nets over the target
+# Slice B0 clock nets on M5 and M6: global routes for the clock nets over the repair target
 #
 # A clock pin that stays over the repair target once its driver is resized (BUFx24 is the largest) is set by its
-# net's wire resistance. The full route of the B0 ECO takes only signal wires off, so the clock nets keep the A0
-# route, on M3 and M4. This stage takes the wires of each clock net with a load over the target off, routes the
-# net again globally on M5 and M6 only (the clock layer range, whose resistance is below M4's and well below
-# M3's; pins below M5 are reached by via stacks), and routes it in detail. No cell is added, moved or resized.
+# net's wire resistance, and the A0 route puts the leaf nets on M3 and M4. This session takes the wires of each
+# clock net with a load over the target off, routes the net again globally on M5 and M6 only (the clock layer
+# range, whose resistance is below M4's and well below M3's; pins below M5 are reached by via stacks), and writes
+# its guides and its name. No cell is added, moved or resized, and the database is not written.
 #
 # The global router keeps its clock layer range for nets that clock no register or macro, so a leaf net is routed
-# on the signal layers. This session therefore routes only the chosen nets, as signal nets on M5 and M6, with
-# every other net set special for the session, and writes their guides; eco_b0_clock.tcl reads them and routes the
-# nets in detail on the database as it was read.
+# on the signal layers. The chosen nets are therefore routed alone, as signal nets on M5 and M6, with every other
+# net set special for the session. The B0 ECO (eco_b0.tcl) gives the nets these guides for its route from the
+# guides; eco_b0_clock.tcl routes them in detail on a routed database.
 
 source flow/load.tcl
 source flow/tlb_slice/settings.tcl
