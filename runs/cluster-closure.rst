@@ -471,3 +471,33 @@ database are missing from the GDS`` and ``gds/cells: 18759 cells differ between 
 build folder's ``6_final.gds`` was still the one of a905790's build: the run that rebuilt the top wrote the final
 database, DEF and reports but not the GDS, and its log was not kept. That run was stopped, and ``make cluster-gds``
 then wrote the GDS from this build's DEF. This build still has no sign-off run.
+
+Top rebuilt from the RTL of the invalidation fixes
+--------------------------------------------------
+
+The machine's build folder was empty, so the slice was rebuilt with ``make slice-gds slice-abstract`` (its inputs
+unchanged since commit 98b4bd5; sign-off ``SIGNOFF PASS`` again, setup +10.3 ps and hold +9.8 ps, as before), and
+the top with ``make cluster-gds`` from the RTL of commit 8149e65 (INVAL_CMD scope 3 sent as scope 0, walks marked
+stale only by a covering invalidation; ``invalidation-rules.rst``), with the flow of a14fd8c. The top's synthesis
+gave 18,610 cells (81,813 um2 with the slices' area), and placement 44,223 cells of 6,214 um2 (18.9% SLVT). Synthesis
+to the end of placement took 10 minutes, the tree 11 and the global route 20. The detailed route took 73 minutes on
+12 threads (11,804, 2,435, 1,942, 50, 9, 7, 7 and 0 markers), beside the slice's B0 ECO.
+
+=========================================  ======================  ======================
+Figure (flow's own reports, worst hold      a14fd8c, port buffer    8149e65, this build
+of SS and FF)                               (RTL before the fixes)
+=========================================  ======================  ======================
+Placement: crossbar requests, grants       not recorded            +60.8 ps, +64.6 ps
+Tree (placement estimate): setup, hold     not recorded            -11.5 ps, +5.7 ps
+Global route: overflow, setup at SS        0, +20.3 ps             0, setup met, hold +23.1 ps
+Detailed route: setup at SS, hold          +13.2 ps, +19.4 ps      +8.0 ps, +22.6 ps
+Threshold swap: setup at SS                not recorded            +14.5 ps
+ECO, routed: setup at SS, hold             not recorded            +16.0 ps, +22.6 ps
+ECO, routed: data pins over 120 ps at SS   not recorded            13
+=========================================  ======================  ======================
+
+The ECO inserted 175 cells, resized 51, swapped 39 and removed 6 (0.37% of 72,489 instances), and its route from the
+guides took 81 minutes to no marker (14,376, 2,808, 2,302, 231, 61, 17, 8, 8, 0). The transition stage split 54 nets
+(89 pins over 110 ps) and was routing again when the session's build stopped, so this build has no final database,
+GDS or sign-off run yet: the next steps are ``make cluster-gds`` (the stages after the ECO), the sign-off run, and the
+B0 top on the new B0 slice.

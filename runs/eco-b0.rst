@@ -154,6 +154,39 @@ routed again on M5 and M6. What is left: the M5 and M6 guides given to the net b
 (which takes every signal wire off, so the router routes the clock net with the rest), at the cost of another slice
 B0 route of about three hours and a new B0 top on its views; or a second leaf buffer for the SRAM in the A0 tree.
 
+The clock net's M5 and M6 guides in the ECO's own route (passes)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fourth attempt, on the slice rebuilt from an empty build folder (its inputs unchanged since commit 98b4bd5; the
+A0 sign-off again ended ``SIGNOFF PASS`` with the same setup and hold figures, +10.3 and +9.8 ps). A stage ahead of
+the ECO (``eco_b0_clock_guides.tcl``, in ``make slice-b0`` since commit 36d8775) reads the routed A0 slice with the
+B0 constraints, picks every clock net with a load over 67 ps at SS, routes it alone on M5 and M6 and writes its
+guides. The ECO's route from the guides then gives the net those guides in place of its A0 ones:
+
+.. code-block:: text
+
+   clock pin u_l2_bank.g_tag[3].u_tag.u_ram/clk at 82.8 ps on clknet_leaf_44_core_clk
+   clknet_leaf_44_core_clk: guides M1 2.9 um, M2 2.9 um, M3 2.9 um, M4 3.4 um, M5 63.3 um, M6 57.0 um
+   cells: 90 added, 5 resized (1 clock buffers), 0 removed, 95 of 38121 instances (0.25%)
+   37 guides on M5 and M6 for 1 clock nets: clknet_leaf_44_core_clk
+   detailed route: 11699 s
+   markers after the detailed route: 0
+
+The route took 195 minutes on three threads, beside the top's A0 build (10,304, 1,265, 806, 16, 1, 1 and 0 markers
+after its passes). On the extracted B0 slice, ``make slice-b0-check`` passes:
+
+.. code-block:: text
+
+   slice-b0-check: data_pins_over_90ps_ss 0
+   slice-b0-check: clock_pins_over_70ps_ss 0
+   slice-b0-check: hold_under_5ps_endpoints 0
+   slice-b0-check: PASS
+
+Read by hand on the same database at SS (``get_property slew_max``), the tag SRAM's pin is at 62.2 ps (73.7 ps
+before) and the worst clock pin of the slice is ``u_pending_table.active[13]`` at 64.9 ps, another leaf. The worst
+hold at FF is 9.7 ps with A0's uncertainty, so +4.7 ps with B0's. The ECO's edits are those of the build before (90
+cells added, 5 resized), and its B0 sign-off run follows below.
+
 Top
 ---
 

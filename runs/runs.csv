@@ -44,3 +44,8 @@ top with the clock spine and fitted wires,tlb_cluster,final after the ECO (extra
 "top B0 ECO on the rebuilt top, second pass routed",tlb_cluster,B0 transition pass (extracted),a14fd8c,0.0181,0.0,0.0144,0,0,,eco-b0.rst
 "top B0 ECO on the rebuilt top, threshold pass and final",tlb_cluster,B0 final (extracted),a14fd8c,0.0181,0.0,0.0144,0,0,,eco-b0.rst
 "slice B0 leaf clock net routed again on M5 and M6 (stopped in pass 2)",tlb_slice,B0 clock reroute detailed route,6409e91,,,,,1973,,eco-b0.rst
+"slice rebuilt from an empty build folder, inputs of 98b4bd5",tlb_slice,sign-off,fde3a6c,0.0103,0.0,0.0098,0,0,6286,cluster-closure.rst
+"top from the RTL of the invalidation fixes",tlb_cluster,global route,8149e65,,0.0,0.0231,0,,,cluster-closure.rst
+"top from the RTL of the invalidation fixes",tlb_cluster,detailed route (extracted),8149e65,0.0080,0.0,0.0226,0,0,,cluster-closure.rst
+"top from the RTL of the invalidation fixes",tlb_cluster,ECO (extracted),8149e65,0.0160,0.0,0.0226,0,0,,cluster-closure.rst
+"slice B0 ECO with the tag SRAM clock net's guides on M5 and M6",tlb_slice,B0 ECO (extracted),36d8775,,,0.0047,,0,,eco-b0.rst

@@ -42,7 +42,7 @@ tlb_slice,excepted_endpoints,0
 tlb_slice,exceptions,1
 tlb_slice,hold_slack_ns,0.009774
 tlb_slice,period_ns,1.25
-tlb_slice,power_mw,52.3875
+tlb_slice,power_mw,52.3746
 tlb_slice,setup_slack_ns,0.010279
 tlb_slice,synth_cells,29444
 tlb_slice,timed_endpoints,39554

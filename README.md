@@ -5,16 +5,18 @@ hardened slice (`tlb_slice`, placed eight times as `u_slice0` to `u_slice7`) wit
 19-entry pending-miss table and one bank of the shared 4-way L2 TLB of 8 x 1,024 entries. The shared logic in a
 band south of the slices joins them with a crossbar for misses, broadcasts fills, faults, invalidations and replays
 to every slice in one order, and talks to the page walker, the fault handler and a register port. The design is
-built on ASAP7 at 800 MHz with 64 SRAMs. Both levels are routed, the slice at its fixed outline. The slice is signed
-off (SIGNOFF PASS, rebuilt from an empty build folder at commit 98b4bd5). The top, rebuilt at commit a905790, is signed off
-(SIGNOFF PASS: setup +25.0 ps, hold +20.4 ps, no data pin over 120 ps, drc, lvs, IR drop). Flat timing passes in every mode and corner. In B0 the
-slice is signed off but its own B0 check fails on one SRAM clock pin at 73.7 ps (three attempts missed it), and the
-top, rebuilt with a buffer at its `core_clk` port, has no clock pin over 70 ps but its sign-off run is open on 11
-data pins over 90 ps at SS (worst 94.6 ps).
+built on ASAP7 at 800 MHz with 64 SRAMs. The slice is routed at its fixed outline and signed off (SIGNOFF PASS,
+rebuilt from an empty build folder on inputs unchanged since commit 98b4bd5). The top's RTL changed after its last
+signed-off layout (commit a905790, SIGNOFF PASS): `INVAL_CMD` scope 3 is now broadcast as scope 0, and a walk in
+flight is marked stale only by an invalidation that covers it. The top rebuilt from that RTL is routed through its
+ECO stage (setup +16.0 ps at SS, hold +22.6 ps at FF on extracted wires) and has no final database or sign-off run
+yet. In B0 the slice now meets its own B0 check (the tag SRAM's clock pin at 62.2 ps, 73.7 ps before) and its
+sign-off run is below; the B0 top has not been built on the new RTL.
 
 ![Routed cluster](doc/images/cluster_routed.png)
 
-The top as built by `make cluster-gds` at commit a905790 (on the routed slice's views of the same build), drawn by
+The top as built by `make cluster-gds` at commit a905790, from the RTL before the invalidation fixes (on the routed
+slice's views of the same build), drawn by
 `make cluster-picture` from the final DEF without fill and taps. The eight slices stand in a row
 under the SM pins. The bank arbiters sit below their slices, the collector and broadcast at the centre of the band,
 and the walk queue, fault buffer and register port at the east end. Grey cells are repair, hold and port buffers.
@@ -35,36 +37,42 @@ figure on a path through them is an estimate. The flow's own gates at each stage
 
 | Item | Target | Measured | Run | Commit |
 |---|---|---|---|---|
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass, 6 not applicable, the outline's goals among them | `signoff run signoff/tlb_slice.toml -j 2 --record` | slice rebuilt at 98b4bd5 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, 5 not applicable | `signoff run signoff/tlb_cluster.toml -j 8 --record` | a905790 |
-| Setup at SS, both modes | WNS >= 0 | slice +10.3 ps, top +25.0 ps (a crossbar request, `u_slice0/miss_vpn[4]` into `u_bank_arbiter7`), at sign-off | sign-off's slack check | 98b4bd5 (slice), a905790 (top) |
-| Hold at SS and FF, both modes | WNS >= 0 | slice +9.8 ps at sign-off; top +46.6 ps at SS, +20.4 ps at FF at sign-off | sign-off's slack check | 98b4bd5, a905790 |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass, 6 not applicable, the outline's goals among them | `signoff run signoff/tlb_slice.toml -j 3 --record` | slice rebuilt on 98b4bd5's inputs, run at 621d409 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, 5 not applicable, on the RTL before the invalidation fixes; the top of the current RTL (8149e65) has no sign-off run | `signoff run signoff/tlb_cluster.toml -j 8 --record` | a905790 |
+| Setup at SS, both modes | WNS >= 0 | slice +10.3 ps at sign-off; top +25.0 ps at sign-off on a905790 (a crossbar request, `u_slice0/miss_vpn[4]` into `u_bank_arbiter7`); top of 8149e65 +16.0 ps after its ECO stage (flow's report) | sign-off's slack check; the flow's ECO report | slice 98b4bd5's inputs, top a905790 and 8149e65 |
+| Hold at SS and FF, both modes | WNS >= 0 | slice +9.8 ps at sign-off; top +46.6 ps at SS, +20.4 ps at FF at sign-off on a905790; top of 8149e65 +22.6 ps at FF after its ECO stage | sign-off's slack check; the flow's ECO report | as above |
 | Flat timing across the slices | setup and hold >= 0 at SS and FF, both modes | passes: func at SS +19.6 ps (out of the slices; +22.9 ps into them), hold +9.8 ps at FF inside the slices; func FF, shift SS and FF pass | `make flat-timing` | a905790 |
 | Setup uncertainty | 38 ps | 38 ps in every SDC | constraints/ | |
 | Hold uncertainty | 5 ps (B0: 10 ps) | 5 ps in every SDC | constraints/ | |
-| Max transition | 120 ps (B0: 90 ps data, 70 ps clock) | slice: none over 120 ps at sign-off; top: none over 120 ps at sign-off (worst 112.3 ps at SS); B0 slice: no data pin over 90 ps, 1 clock pin at 73.7 ps (tag SRAM clock); B0 top: 11 data pins over 90 ps at SS at sign-off (18 in the project's check, worst 95.0 ps), no clock pin over 70 ps | sign-off's electrical check, `make slice-b0-check`, `make cluster-b0-check` | 98b4bd5, a905790 (B0 top: a14fd8c's flow, checked at 6409e91) |
+| Max transition | 120 ps (B0: 90 ps data, 70 ps clock) | slice: none over 120 ps at sign-off; top: none over 120 ps at sign-off (worst 112.3 ps at SS); B0 slice: no data pin over 90 ps and no clock pin over 70 ps (tag SRAM clock 62.2 ps, worst clock pin 64.9 ps); B0 top: 11 data pins over 90 ps at SS at sign-off (18 in the project's check, worst 95.0 ps), no clock pin over 70 ps | sign-off's electrical check, `make slice-b0-check`, `make cluster-b0-check` | 98b4bd5, a905790 (B0 slice: 36d8775; B0 top: a14fd8c's flow on the RTL before the invalidation fixes, checked at 6409e91) |
 | B0 sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS (hold +4.9 ps with 10 ps uncertainty, 95 cells changed); top: SIGNOFF OPEN, every check passes but the data transition (11 pins over 90 ps at SS, none at TT or FF), setup +20.0 ps, hold +14.7 ps at FF, 1,535 of 54,205 cells changed (goal at most 1,626), equivalent to the A0 netlist | `signoff run signoff/tlb_slice_b0.toml -j 3 --record`, `signoff run signoff/tlb_cluster_b0.toml -j 8 --record` | 98b4bd5 (slice), top built with a14fd8c's flow and signed off at 6409e91 |
 | B0 flat timing | setup and hold >= 0 at SS and FF, both modes, 10 ps hold uncertainty | passes: setup +14.8 ps at SS out of the slices, hold +4.9 ps at FF inside the slices | `make flat-timing-b0` | B0 top of a14fd8c's flow, run at e2b6be7 |
 | Port budgets | SM request 550 ps, wake 500 ps, PA 625 ps, walker and fault 450 ps, register port 2 ns | as given, in the top's SDC | constraints/ | |
 | VA to PA on a hit | at most 5 cycles | 3 | bench, `+test=workload` | 1bd2b19 |
 | Fill broadcast to wake | at most 4 cycles | 4 (3 for warps waiting in the table, 4 for misses that meet the fill in flight), over all 11 bench runs; walker response to wake 5 | `make wake`; bench | 1bd2b19 |
 | Lookups per cycle | at least 7.9 | 8.000 | bench, `+test=workload` | 1bd2b19 |
-| Slice utilization | 54%, outline fixed at RTL freeze | 54.3% routed at the 102.384 x 180.36 um core, die 106.704 x 184.68 um | `make targets`, sign-off's goals | f651df9 |
+| Slice utilization | 54%, outline fixed at RTL freeze | 54.33% routed at the 102.384 x 180.36 um core, die 106.704 x 184.68 um | `make targets-slice`, sign-off's goals | slice 98b4bd5's inputs |
 | Channels between slices | at most 12 um | 9.94 to 10.37 um, routed | `make targets` | 1bd2b19 |
-| SLVT share | at most 25% per level | slice 8.4%, top 16.2% (8,960 of 55,172 cells), routed | `make targets` | f651df9, 1bd2b19 |
-| Hold buffers | under 8% of slice cell area | 4.45% (3,836 buffers, 279.6 um2) | `make targets` | f651df9 |
-| Static IR drop | 3% per rail, slice and top together | slice 0.49% VDD, 0.54% VSS; top 0.28% VDD, 0.30% VSS fed at the bumps; sums 0.77% and 0.84% | both sign-off runs, `make targets` | f651df9, 1bd2b19 |
+| SLVT share | at most 25% per level | slice 8.4% (3,189 of 38,121 cells), routed; top 18.9% (8,342 of 44,223 cells) placed, no routed count yet | `make targets-slice`; the top's placement report | slice 98b4bd5's inputs, top 8149e65 |
+| Hold buffers | under 8% of slice cell area | 4.46% (3,844 buffers, 280.2 um2) | `make targets-slice` | slice 98b4bd5's inputs |
+| Static IR drop | 3% per rail, slice and top together | slice 0.49% VDD, 0.54% VSS at sign-off; top 1.37% VDD, 1.36% VSS at sign-off fed at the bumps; their sum was not checked again by `make targets-ir` (last run on f651df9 and 1bd2b19) | both sign-off runs | slice 98b4bd5's inputs, top a905790 |
 | SRAM power | 4 mW per 256-word SRAM, 1.5 mW per 32x46 | within the limits of signoff/tlb_slice.limits.toml at TT on the workload (estimate: typical views only); slice 52.4 mW | slice sign-off's power check | f651df9 |
 | Scan shift through every chain | every chain passes, a cut chain fails | slice: 4 chains pass, a cut chain 2 fails; top: 36 chains pass, a cut chain 34 fails; rebuilt top and both B0 netlists: every chain passes (cut chains not repeated) | `make slice-scan-sim`, `make cluster-scan-sim`, `make b0-scan-sim` | f651df9, 1bd2b19; a14fd8c's flow for the rebuilt top and B0 top |
-| Coverage | 90% lines and branches | top 100% lines, 99.6% branches; slice 100% and 100% | `signoff --only coverage` in CI | 1bd2b19 |
-| Mutants | 26 of 30, 14 of 20 in control | top 30 of 30 and 19 of 20; slice 30 of 30 and 20 of 20 | `signoff --only mutants` in CI | 1bd2b19 |
+| Coverage | 90% lines and branches | top 100% lines, 99.6% branches; slice 100% and 100% | `signoff --only coverage` in CI | 25b2096 |
+| Mutants | 26 of 30, 14 of 20 in control | top 30 of 30 and 19 of 20; slice 30 of 30 and 20 of 20 | `signoff --only mutants` in CI | 25b2096 |
 
 ## RTL freeze
 
 The RTL is frozen at commit 99600d4. Later changes to rtl/ need a reason from a report, a review finding or a
-failing test. One change has been made since: `FAULTS` now counts a faulted walker response to a stale walk, as the
-register table states, after the bench's `+test=stale_fault` read 0 for such a response where 1 was expected. The
-walk queue has one more flop for it. The crossbar keeps one cycle each way: with the top's clock spine and the fitted
+failing test. Three changes have been made since, all in the shared logic:
+
+- `FAULTS` counts a faulted walker response to a stale walk, as the register table states, after the bench's
+  `+test=stale_fault` read 0 for such a response where 1 was expected. The walk queue has one more flop for it.
+- `INVAL_CMD` scope 3 is broadcast as scope 0 (commit d57503f), after `+test=inval_scope3` found a scope 3 command
+  that left a translation in a micro-TLB.
+- A walk in flight is marked stale only by an invalidation that covers it (commits d57503f and 8149e65, review
+  case S5), after `+test=inval_stream` found a walk that never completed under unrelated invalidations. Waiting L2
+  hits are still marked at every invalidation (case C1). Both runs are in runs/invalidation-rules.rst. The crossbar keeps one cycle each way: with the top's clock spine and the fitted
 wire estimate it read +36.9 ps on requests and +47.3 ps on grants at the global route, so no register stage was
 added (runs/cluster-closure.rst).
 
@@ -74,25 +82,27 @@ routed slice is at 54.3% there, and its sign-off holds the outline as goals.
 
 ## What is open
 
-Both levels were rebuilt from the committed files (`make slice-gds slice-abstract`, then `make cluster-gds` at
-commit a905790, 5 hours 10 minutes in all), and both are signed off in A0. The top's sign-off run on that build
-(`-j 8 --record`, 78 minutes, about 22 GB) ended SIGNOFF PASS once the two stale pending rows of the build of
-b0e5f70 were removed (runs/cluster-closure.rst):
+The build folder was empty at the start of the latest builds, so both levels were built again from the committed
+files. The slice (`make slice-gds slice-abstract`, inputs unchanged since commit 98b4bd5) came out with the same
+figures and its sign-off run ended SIGNOFF PASS. The top was built by `make cluster-gds` from the RTL of commit
+8149e65 (runs/cluster-closure.rst, section Top rebuilt from the RTL of the invalidation fixes):
 
-- Setup +25.0 ps at SS (a crossbar request), hold +46.6 ps at SS and +20.4 ps at FF, worst data transition
-  112.3 ps, clock slew 28.9 ps at TT, IR drop 1.37%, drc and lvs clean.
-- The A0 top in the build folder is no longer that build: the top was rebuilt with the flow of commit a14fd8c,
-  whose clock tree buffers the `core_clk` port in the row beside its pin (`flow/tlb_cluster/cts.tcl`). That top
-  (setup +11.7 ps at SS, hold +18.7 ps at FF in the flow's final report, band skew 121.4 ps at SS;
-  runs/cluster-closure.rst) passes its scan shift simulation (36 chains), and the B0 check on it counts no clock
-  pin over 70 ps at SS (the port net read 87 to 89 ps before). It has no A0 sign-off run: the run that rebuilt it
-  did not write its GDS, so the folder still held commit a905790's GDS, and a sign-off run on it was stopped once
-  its gds checks failed on that (762,934 shapes and 18,759 cells of the database missing from the GDS). `make
-  cluster-gds` wrote the GDS afterwards. The A0 top figures in this file therefore still come from commit
-  a905790's build. The B0 top figures come from the B0 ECO on
-  the rebuilt top.
-- Flat timing passes at SS and FF in both modes (+19.6 ps setup at SS, out of the slices, +22.9 ps into them; hold
-  +9.8 ps at FF, inside the slices), run again with the sign-off report beside it.
+- It is routed through its ECO stage: setup +16.0 ps at SS, hold +22.6 ps at FF, 13 data pins over 120 ps, no
+  route marker. The transition stage, the threshold swap, the final database and GDS, the sign-off run, the layout
+  picture, flat timing, `make targets` and the scan shift simulation of this top are still to be run, so the A0 top
+  figures in this file come from commit a905790's build, whose RTL had the two faults. The B0 top has to be built
+  again on it and on the new B0 slice.
+- The top of a905790 was signed off (setup +25.0 ps at SS, hold +20.4 ps at FF, worst data transition 112.3 ps,
+  IR drop 1.37%, drc and lvs clean), and so were its B0 ECO's figures in the table (B0 top SIGNOFF OPEN on 11 data
+  pins over 90 ps at SS, worst 94.6 ps, with 1,535 of 54,205 cells changed; flat timing of both B0 netlists
+  passed). None of those builds is in the build folder any more, and their layouts carry the old RTL.
+- The bench's list takes at most 12 runs in sign-off, so `+test=stale_fault` runs as a step of
+  `+test=inval_stream` (it still runs alone by its name). The bench does not aim at a walker response accepted in
+  the cycle before an invalidation's broadcast, nor at a hit that reaches the collector in that cycle, and its
+  held-hit phase needs stray walker responses, outside the walker's contract, to hold hits long enough. The message
+  model has one page per context, so the 2 MiB region compare is not exercised there (*Model checking*). The review
+  of the covering rule left the window at the ports unstated (case C5) and gives no progress bound for L2-hit
+  pages under back-to-back invalidations (C6).
 - The ECO stages' `repair_design` runs with no parasitics source, so new and changed nets read no wire
   (OpenROAD's EST-0027 fallback) and come out of the route slower than repaired. The clock pin counts of the ECO
   stages' reports set a `-clock_path` limit that the timer does not apply, so they are no measurement. Both are
@@ -103,24 +113,14 @@ b0e5f70 were removed (runs/cluster-closure.rst):
 - The clock spine spreads the band's flops over 95.4 ps at SS on the tree's estimate, against the aim of 60 ps. The
   taps whose bank lookup gate took delay buffers for its late enable (0, 1, 6 and 7) arrive 36 to 64 ps after their
   slices.
-- B0, slice: the ECO is routed (95 of 38,121 instances, 0.25%) and its sign-off run ended SIGNOFF PASS
-  (`-j 3 --record`), but it leaves one clock pin at 73.7 ps at SS, the clock of a tag SRAM on a leaf whose buffer is
-  at its largest size, so `make slice-b0-check` fails. Three attempts have missed it (runs/eco-b0.rst): a BUFx24 in
-  place; twice the width on the SRAM clock nets, whose route stalled at 3 markers; and the net routed again on M5
-  and M6 on the routed slice (`make slice-b0-clock-reroute`), which the global route's estimate puts at about
-  48 ps but whose detailed route found 1,980 violations on other nets and was stopped. The pin stays listed in
-  signoff/pending; the B0 slice is signed off by the command and misses this target of the specification.
-- B0, top: the ECO's three passes ran on the rebuilt A0 top (1,535 of 54,205 cells changed, 2.83%; setup +18.1 ps,
-  hold +42.5 ps at SS and +14.4 ps at FF with 10 ps of hold uncertainty). They leave 18 data pins over 90 ps on
-  10 nets (worst 95.0 ps, down from 43 and 109.8 ps on the build before) and no clock pin over 70 ps, so `make
-  cluster-b0-check` fails on the data pins alone. Each full route from the guides moves the transitions of nets it
-  did not change, and 91 cells of the change allowance are left (runs/eco-b0.rst). Its sign-off run ended SIGNOFF
-  OPEN: every check passed (equivalence with the A0 netlist, frozen, drc, lvs, setup +20.0 ps, hold +14.7 ps at
-  FF, IR drop 1.37%, 1,535 cells changed against the goal of 1,626) but the data transition at SS, open in
-  signoff/pending (11 pins over 90 ps, worst 94.6 ps; none at TT or FF). Its scan shift simulation passes (36
-  chains, and the B0 slice's 4), and flat timing of both B0 netlists passes in every mode and corner (setup
-  +14.8 ps at SS, hold +4.9 ps at FF inside the slices).
-- `make handoff` ran whole on the current builds (A0 and B0, 18 files each, with manifests).
+- B0, slice: the ECO now gives the tag SRAM's clock net, the one leaf with a load over 67 ps at SS on the A0 wires,
+  guides on M5 and M6 for its route from the guides (runs/eco-b0.rst). The route reached no marker in 195 minutes,
+  and `make slice-b0-check` passes: no data pin over 90 ps, no clock pin over 70 ps (the SRAM's pin at 62.2 ps,
+  73.7 ps on the build before), no hold endpoint under 5 ps. The B0 SDCs of both levels carry the 70 ps clock
+  transition limit beside the 90 ps data limit. `make slice-b0-clock-reroute`, the third attempt's reroute of the
+  net on a routed slice, ran at commit 6409e91; it stays in the tree outside the B0 chain and nothing reads its
+  result.
+- `make handoff` ran whole on the builds of a905790 and its B0 ECO; it has not run on the current builds.
 - The scan shift simulation never lowers `scan_en`, so capture is not simulated.
 - One of the top's control mutants survives: the reset of a slice's second request register (`req1_valid` in
   `u_slice4`) held off. `make mutant-proofs` proves by k-induction that the request stage and this mutant are equal
