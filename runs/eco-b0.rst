@@ -185,7 +185,9 @@ after its passes). On the extracted B0 slice, ``make slice-b0-check`` passes:
 Read by hand on the same database at SS (``get_property slew_max``), the tag SRAM's pin is at 62.2 ps (73.7 ps
 before) and the worst clock pin of the slice is ``u_pending_table.active[13]`` at 64.9 ps, another leaf. The worst
 hold at FF is 9.7 ps with A0's uncertainty, so +4.7 ps with B0's. The ECO's edits are those of the build before (90
-cells added, 5 resized), and its B0 sign-off run follows below.
+cells added, 5 resized). Its sign-off run (``signoff run signoff/tlb_slice_b0.toml -j 3 --record``, 34 minutes
+beside the top's build) ended ``SIGNOFF PASS`` with 29 checks passed, setup +5.4 ps, hold +4.7 ps and 95 changed
+cells.
 
 Top
 ---

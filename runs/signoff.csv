@@ -56,10 +56,10 @@ tlb_slice_b0,core_area_um2,18466
 tlb_slice_b0,die_area_um2,19706.1
 tlb_slice_b0,excepted_endpoints,0
 tlb_slice_b0,exceptions,1
-tlb_slice_b0,hold_slack_ns,0.004888
+tlb_slice_b0,hold_slack_ns,0.00474
 tlb_slice_b0,period_ns,1.25
-tlb_slice_b0,power_mw,52.3927
-tlb_slice_b0,setup_slack_ns,0.00567
+tlb_slice_b0,power_mw,52.3819
+tlb_slice_b0,setup_slack_ns,0.005444
 tlb_slice_b0,synth_cells,38121
 tlb_slice_b0,timed_endpoints,39554
-tlb_slice_b0,wire_length_um,284473
+tlb_slice_b0,wire_length_um,284460

@@ -10,8 +10,8 @@ rebuilt from an empty build folder on inputs unchanged since commit 98b4bd5). Th
 signed-off layout (commit a905790, SIGNOFF PASS): `INVAL_CMD` scope 3 is now broadcast as scope 0, and a walk in
 flight is marked stale only by an invalidation that covers it. The top rebuilt from that RTL is routed through its
 ECO stage (setup +16.0 ps at SS, hold +22.6 ps at FF on extracted wires) and has no final database or sign-off run
-yet. In B0 the slice now meets its own B0 check (the tag SRAM's clock pin at 62.2 ps, 73.7 ps before) and its
-sign-off run is below; the B0 top has not been built on the new RTL.
+yet. In B0 the slice now meets its own B0 check (the tag SRAM's clock pin at 62.2 ps, 73.7 ps before) and is
+signed off (SIGNOFF PASS); the B0 top has not been built on the new RTL.
 
 ![Routed cluster](doc/images/cluster_routed.png)
 
@@ -45,7 +45,7 @@ figure on a path through them is an estimate. The flow's own gates at each stage
 | Setup uncertainty | 38 ps | 38 ps in every SDC | constraints/ | |
 | Hold uncertainty | 5 ps (B0: 10 ps) | 5 ps in every SDC | constraints/ | |
 | Max transition | 120 ps (B0: 90 ps data, 70 ps clock) | slice: none over 120 ps at sign-off; top: none over 120 ps at sign-off (worst 112.3 ps at SS); B0 slice: no data pin over 90 ps and no clock pin over 70 ps (tag SRAM clock 62.2 ps, worst clock pin 64.9 ps); B0 top: 11 data pins over 90 ps at SS at sign-off (18 in the project's check, worst 95.0 ps), no clock pin over 70 ps | sign-off's electrical check, `make slice-b0-check`, `make cluster-b0-check` | 98b4bd5, a905790 (B0 slice: 36d8775; B0 top: a14fd8c's flow on the RTL before the invalidation fixes, checked at 6409e91) |
-| B0 sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS (hold +4.9 ps with 10 ps uncertainty, 95 cells changed); top: SIGNOFF OPEN, every check passes but the data transition (11 pins over 90 ps at SS, none at TT or FF), setup +20.0 ps, hold +14.7 ps at FF, 1,535 of 54,205 cells changed (goal at most 1,626), equivalent to the A0 netlist | `signoff run signoff/tlb_slice_b0.toml -j 3 --record`, `signoff run signoff/tlb_cluster_b0.toml -j 8 --record` | 98b4bd5 (slice), top built with a14fd8c's flow and signed off at 6409e91 |
+| B0 sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS with the tag SRAM clock net on M5 and M6 (setup +5.4 ps, hold +4.7 ps with 10 ps uncertainty, 95 cells changed, 29 checks pass); top (RTL before the invalidation fixes): SIGNOFF OPEN, every check passes but the data transition (11 pins over 90 ps at SS, none at TT or FF), setup +20.0 ps, hold +14.7 ps at FF, 1,535 of 54,205 cells changed (goal at most 1,626), equivalent to the A0 netlist | `signoff run signoff/tlb_slice_b0.toml -j 3 --record`, `signoff run signoff/tlb_cluster_b0.toml -j 8 --record` | slice 36d8775, top built with a14fd8c's flow and signed off at 6409e91 |
 | B0 flat timing | setup and hold >= 0 at SS and FF, both modes, 10 ps hold uncertainty | passes: setup +14.8 ps at SS out of the slices, hold +4.9 ps at FF inside the slices | `make flat-timing-b0` | B0 top of a14fd8c's flow, run at e2b6be7 |
 | Port budgets | SM request 550 ps, wake 500 ps, PA 625 ps, walker and fault 450 ps, register port 2 ns | as given, in the top's SDC | constraints/ | |
 | VA to PA on a hit | at most 5 cycles | 3 | bench, `+test=workload` | 1bd2b19 |
@@ -58,8 +58,8 @@ figure on a path through them is an estimate. The flow's own gates at each stage
 | Static IR drop | 3% per rail, slice and top together | slice 0.49% VDD, 0.54% VSS at sign-off; top 1.37% VDD, 1.36% VSS at sign-off fed at the bumps; their sum was not checked again by `make targets-ir` (last run on f651df9 and 1bd2b19) | both sign-off runs | slice 98b4bd5's inputs, top a905790 |
 | SRAM power | 4 mW per 256-word SRAM, 1.5 mW per 32x46 | within the limits of signoff/tlb_slice.limits.toml at TT on the workload (estimate: typical views only); slice 52.4 mW | slice sign-off's power check | f651df9 |
 | Scan shift through every chain | every chain passes, a cut chain fails | slice: 4 chains pass, a cut chain 2 fails; top: 36 chains pass, a cut chain 34 fails; rebuilt top and both B0 netlists: every chain passes (cut chains not repeated) | `make slice-scan-sim`, `make cluster-scan-sim`, `make b0-scan-sim` | f651df9, 1bd2b19; a14fd8c's flow for the rebuilt top and B0 top |
-| Coverage | 90% lines and branches | top 100% lines, 99.6% branches; slice 100% and 100% | `signoff --only coverage` in CI | 25b2096 |
-| Mutants | 26 of 30, 14 of 20 in control | top 30 of 30 and 19 of 20; slice 30 of 30 and 20 of 20 | `signoff --only mutants` in CI | 25b2096 |
+| Coverage | 90% lines and branches | top 100% lines, 99.6% branches; slice 100% and 100% | `signoff --only coverage` in CI | CI trial at 36d8775 |
+| Mutants | 26 of 30, 14 of 20 in control | top 30 of 30 and 19 of 20; slice 30 of 30 and 20 of 20 | `signoff --only mutants` in CI | CI trial at 36d8775 |
 
 ## RTL freeze
 
@@ -116,7 +116,8 @@ figures and its sign-off run ended SIGNOFF PASS. The top was built by `make clus
 - B0, slice: the ECO now gives the tag SRAM's clock net, the one leaf with a load over 67 ps at SS on the A0 wires,
   guides on M5 and M6 for its route from the guides (runs/eco-b0.rst). The route reached no marker in 195 minutes,
   and `make slice-b0-check` passes: no data pin over 90 ps, no clock pin over 70 ps (the SRAM's pin at 62.2 ps,
-  73.7 ps on the build before), no hold endpoint under 5 ps. The B0 SDCs of both levels carry the 70 ps clock
+  73.7 ps on the build before), no hold endpoint under 5 ps. Its B0 sign-off run (`-j 3 --record`) ended
+  SIGNOFF PASS: setup +5.4 ps, hold +4.7 ps, 95 cells changed. The B0 SDCs of both levels carry the 70 ps clock
   transition limit beside the 90 ps data limit. `make slice-b0-clock-reroute`, the third attempt's reroute of the
   net on a routed slice, ran at commit 6409e91; it stays in the tree outside the B0 chain and nothing reads its
   result.
