@@ -150,7 +150,8 @@ notes, [doc/design_review.rst](doc/design_review.rst) the review of the plan, an
 
 The project needs the installed `signoff` command, which is its sign-off: only `SIGNOFF PASS` signs a level off.
 It also needs OpenROAD, OpenROAD-flow-scripts with its ASAP7 platform in `$FLOW_HOME`, Yosys with `read_slang`,
-Verilator, Icarus Verilog, KLayout's Python module (`$PYTHON_EXE`) and rumur for the protocol models.
+Verilator, Icarus Verilog, KLayout's Python module (`$PYTHON_EXE`) and rumur for the protocol models (Debian package `rumur`, which `.ci/run` does not install, since `make model` is
+outside CI).
 
 ## Building and testing
 
