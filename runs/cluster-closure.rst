@@ -498,6 +498,6 @@ ECO, routed: data pins over 120 ps at SS   not recorded            13
 
 The ECO inserted 175 cells, resized 51, swapped 39 and removed 6 (0.37% of 72,489 instances), and its route from the
 guides took 81 minutes to no marker (14,376, 2,808, 2,302, 231, 61, 17, 8, 8, 0). The transition stage split 54 nets
-(89 pins over 110 ps) and was routing again when the session's build stopped, so this build has no final database,
+(89 pins over 110 ps) and its route was stopped after about 30 minutes, before its end, so this build has no final database,
 GDS or sign-off run yet: the next steps are ``make cluster-gds`` (the stages after the ECO), the sign-off run, and the
 B0 top on the new B0 slice.
