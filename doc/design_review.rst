@@ -289,7 +289,8 @@ covered and uncovered walks, replays, back-to-back invalidations of different sc
      - moderate
      - *Interface*, Invalidation, gives both, and Page walker the walker's duty. No window at the ports (between
        ``csr_req`` and ``csr_ack``) is given for a response that meets the invalidation.
-     - the response in the cycle before the broadcast is not aimed at by the bench
+     - ``+test=inval_edge`` (also a step of ``+test=inval_stream``) sweeps covered responses from B-4 to B+3, uncovered
+       ones from B-2 to B+5 and L2 hits from B-3 to B+3. A hit's stale mark is not visible at the ports.
    * - C6
      - No document states that a warp gets its PA while unrelated invalidations go on. An L2 hit is served only
        when its bank reads it after the sweep and it is broadcast before the next invalidation.

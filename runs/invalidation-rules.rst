@@ -51,9 +51,48 @@ and 19 of 20 in control logic (the survivor is the known reset mutant of a slice
 and 20 of 20; coverage passes. A mutant of the scope-2 compare stuck on for walk-queue entry 6 survived a first
 version of the test, whose walks all sat in entry 0. Every trial now fills all 16 entries.
 
-What the bench does not aim at: a walker response accepted in the cycle before the invalidation's broadcast, a hit
-that arrives at the collector in the broadcast's cycle, and, in the 2 MiB trials, the count of walks and wakes
+What the bench does not aim at: in the 2 MiB trials, the count of walks and wakes
 (a large-page fill wakes warps across pages, so only the returned PAs are judged). The held-hit phase needs stray
 walker responses, which the walker's contract does not allow, to hold hits that long, and it counts the hits it
 held but cannot tell which were read inside the dangerous window. The 513-cycle bound takes 20 cycles from miss to
 walker, which no document gives (13 measured).
+
+Responses and hits at the broadcast edge
+----------------------------------------
+
+``+test=inval_edge`` (also a step of ``+test=inval_stream``) aims two held walks and an L2 hit at the edge B at
+which a 2 MiB page invalidation is loaded into the broadcast register: a walk in the region, which it covers, a walk
+in the region beside it, and a lookup of a remapped page of the region. A resident page of the region is requested
+by SM 7 in every cycle around B, and its last hit (accepted at B+3) places B at the pins. The first trial measures B
+against the ``INVAL_VPN_HI`` request, and seven more aim each result one offset further. After ``INVAL_DONE`` the
+covered pages must wait for exactly one more walk and get the new PPN, and the page beside must hit without one.
+A response at B-1 cannot be aimed at, because it takes the broadcast slot and moves the invalidation one edge on.
+On the RTL of 8149e65, seed 1:
+
+.. code-block:: text
+
+   inval_edge: covered walks taken at B-5 B-4 B-3 B-2 B+0 B+1 B+2 B+3
+   inval_edge: walks beside taken at B-3 B-2 B+0 B+1 B+2 B+3 B+4 B+5
+   inval_edge: L2 hits due at the collector at B-28 B-3 B-2 B-1 B+0 B+1 B+2 B+3 (from the lookup's latency in the first trial)
+   inval_edge: 313 accepted, 184 PAs, 129 wakes, 56 walks, 0 fault records, 0 errors
+
+A probe bound into the bench outside the repository confirmed the edge found from the pins at seeds 1 to 7. The
+phase adds about 1.5 s to the bench. Five copies of the RTL were run against it:
+
+=================================================================  ========================  ======================
+RTL copy                                                           ``+test=inval_edge``      other 11 runs
+=================================================================  ========================  ======================
+walk queue leaves a response accepted at B unmarked                fails (covered, B+0)      ``inval`` fails
+region compare from bit 10, so the region beside is covered        fails (beside, B+0 on)    ``inval_stream`` fails
+tag write not cleared by an invalidation in its cycle              fails (fills at B-1)      ``inval`` fails
+a response accepted at B marked whether covered or not             fails (beside, B+0)       pass
+collector leaves a hit arriving at B unmarked                      passes                    pass
+=================================================================  ========================  ======================
+
+The last copy survives. A hit read before the bank's sweep carries the old epoch and fails the slices' compare, and
+a hit held longer is marked by the next invalidation, so its outcome at the pins is the same. Not judged: whether
+the L2 keeps the page beside the region (no document gives the edge at which a sweep starts against a walker fill),
+and an uncovered L2 hit broadcast one cycle before the invalidation. With the phase, the 12 sign-off runs took
+28.3 to 31.6 s together (26.8 to 29.0 s before). ``signoff run signoff/tlb_cluster.toml --only
+lock,design,bench,coverage,mutants`` passes: 100% lines, 99.63% branches, 30 of 30 mutants and 19 of 20 in control
+logic (the known ``req1_valid`` survivor).

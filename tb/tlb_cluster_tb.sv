@@ -3258,6 +3258,7 @@ module tlb_cluster_tb;
     walks_across_inval();
     stale_fault_counted();
     check_fault_sleep = 0;
+    sweep_broadcast_edge();
     hits_held_through_stream();
   endtask
 
@@ -3618,6 +3619,278 @@ module tlb_cluster_tb;
       send((b + 1) % SMS, CTX_E, va_in(pages[b], PAGE_4K), random_access(), 0, ids[b]);
     end
     wait_quiet(1000, "inval_stream after the held L2 hits");
+  endtask
+
+  // the broadcast edge sweep alone
+  task automatic run_inval_edge();
+    u_walker.delay_min = 3;
+    u_walker.delay_max = 8;
+    sweep_broadcast_edge();
+  endtask
+
+  // name an edge by its offset from the invalidation's broadcast edge B
+  function automatic string offset_text(longint offset);
+    return offset >= 0 ? $sformatf("B+%0d", offset) : $sformatf("B-%0d", -offset);
+  endfunction
+
+  function automatic string from_broadcast(longint value, longint broadcast);
+    if (value < 0 || broadcast < 0)
+      return "none";
+    return offset_text(value - broadcast);
+  endfunction
+
+  // a request of SM s for the VA, accepted at or after the given edge, that has had neither a PA nor a wake
+  function automatic bit request_waits(int s, logic [48:0] va, longint since);
+    for (int w = 0; w < warp_count; w++)
+      if (warps[s][w].state == BUSY && warps[s][w].va == va && warps[s][w].accepted >= since)
+        return 1;
+    return 0;
+  endfunction
+
+  // Walker responses and an L2 hit around edge B, at which a 2 MiB page invalidation of context A is loaded into the
+  // broadcast register. Each trial holds a walk in the region and one in the region beside it, and reads a remapped
+  // page of the region from the L2, each aimed at its own offset from B. SM 7 sends a request for a resident page of
+  // the region, the marker, in every cycle around B. The micro-TLBs remove the marker at B+4, so its last hit,
+  // accepted at B+3, places B at the pins. The first trial finds B against the INVAL_VPN_HI request, and the lookup's latency from its
+  // wake. Which results are stale is not visible at the ports, so every check holds at every offset: after INVAL_DONE,
+  // requests for the covered walk's page and for the hit's page miss, wait for one more walk and get the new PPN, and
+  // the walk beside the region has filled without a second walk and still hits.
+  task automatic sweep_broadcast_edge();
+    localparam int AIMS = 7;
+
+    // Offsets from B of the walks' responses and of the hit's arrival at the collector. A response accepted at B-1
+    // would move the invalidation to the next edge, so none is aimed there.
+    localparam int COVERED_AIMS [AIMS] = '{-4, -3, -2, 0, 1, 2, 3};
+    localparam int BESIDE_AIMS [AIMS] = '{-2, 0, 1, 2, 3, 4, 5};
+    localparam int HIT_AIMS [AIMS] = '{-3, -2, -1, 0, 1, 2, 3};
+    localparam int MARKER_SLICE = 7;
+    localparam int MARKER_REQUESTS = 12;
+    localparam int MISS_WAIT = 40;
+
+    // found by the first trial
+    longint lead = -1;
+    longint hit_lead = -1;
+
+    // edges reached, for the summary
+    string covered_edges = "";
+    string beside_edges = "";
+    string hit_edges = "";
+
+    $display("[%0d] inval_edge: walker responses and an L2 hit swept across the broadcast edge of a page invalidation",
+             edge_count);
+    for (int trial = 0; trial <= AIMS; trial++) begin
+      logic [36:0] region;
+      logic [36:0] covered_vpn;
+      logic [36:0] beside_vpn;
+      logic [36:0] hit_vpn;
+      logic [36:0] marker_vpn;
+      logic [48:0] hit_va;
+      logic [48:0] late_va [4];
+      int covered_id;
+      int beside_id;
+      int hit_id;
+      int bank;
+      int covered_walks;
+      int beside_walks;
+      int hit_walks;
+      bit finished;
+      longint reference;
+      longint command_seen;
+      longint broadcast;
+      longint covered_taken;
+      longint beside_taken;
+      longint hit_accepted;
+      longint hit_woken;
+      int hit_warp;
+      longint marker_first;
+      int marker_count;
+      longint marker_last_hit;
+      longint done_edge;
+
+      // pick four pages of context A in four banks, three in a new 2 MiB region and one in the region beside it
+      region = new_region_pair();
+      bank = random_range(0, SMS - 1);
+      covered_vpn = region | {28'h0, 6'(random_range(0, 63)), 3'(bank)};
+      beside_vpn = region | (37'(1) << 9) | {28'h0, 6'(random_range(0, 63)), 3'((bank + 2) % SMS)};
+      hit_vpn = region | {28'h0, 6'(random_range(0, 63)), 3'((bank + 4) % SMS)};
+      marker_vpn = region | {28'h0, 6'(random_range(0, 63)), 3'((bank + 6) % SMS)};
+      void'(map_random(CTX_A, covered_vpn, PAGE_4K));
+      beside_id = map_random(CTX_A, beside_vpn, PAGE_4K);
+      void'(map_random(CTX_A, hit_vpn, PAGE_4K));
+      void'(map_random(CTX_A, marker_vpn, PAGE_4K));
+
+      // make the marker resident in SM 7, and the hit's page in the L2 but not in SM 3
+      send(MARKER_SLICE, CTX_A, va_in(marker_vpn, PAGE_4K));
+      send(4, CTX_A, va_in(hit_vpn, PAGE_4K));
+      wait_quiet(500, "inval_edge pages resident");
+
+      // hold both walks at the walker
+      u_walker.hold_page(CTX_A, covered_vpn, PAGE_4K);
+      u_walker.hold_page(CTX_A, beside_vpn, PAGE_4K);
+      send(1, CTX_A, va_in(covered_vpn, PAGE_4K));
+      send(2, CTX_A, va_in(beside_vpn, PAGE_4K));
+      wait_walker(CTX_A, covered_vpn, PAGE_4K);
+      wait_walker(CTX_A, beside_vpn, PAGE_4K);
+
+      // Remap the covered pages and hold their next walks until INVAL_DONE, so that a request after it must walk. The
+      // covered walk's page is held again once its first walk is answered.
+      covered_id = map_random(CTX_A, covered_vpn, PAGE_4K);
+      hit_id = map_random(CTX_A, hit_vpn, PAGE_4K);
+      u_walker.hold_page(CTX_A, hit_vpn, PAGE_4K);
+      covered_walks = walks_for_page[page_key(CTX_A, covered_vpn)];
+      beside_walks = walks_for_page[page_key(CTX_A, beside_vpn)];
+      hit_walks = walks_for_page[page_key(CTX_A, hit_vpn)];
+      hit_va = va_in(hit_vpn, PAGE_4K);
+
+      finished = 0;
+      command_seen = -1;
+      covered_taken = -1;
+      beside_taken = -1;
+      hit_accepted = -1;
+      hit_woken = -1;
+      hit_warp = -1;
+      marker_first = 64'h7fff_ffff_ffff_ffff;
+      marker_count = 0;
+      marker_last_hit = -1;
+      if (trial == 0)
+        $display("[%0d] inval_edge: trial 0 finds B", edge_count);
+      else
+        $display("[%0d] inval_edge: trial %0d aims the covered walk at %s, the walk beside at %s and the L2 hit at %s",
+                 edge_count, trial, offset_text(COVERED_AIMS[trial - 1]), offset_text(BESIDE_AIMS[trial - 1]),
+                 offset_text(HIT_AIMS[trial - 1]));
+      fork
+        begin
+          invalidate(INVALIDATE_PAGE, CTX_A, region | 37'(random_range(0, 511)), PAGE_2M);
+          finished = 1;
+        end
+        begin
+          do
+            @(negedge core_clk);
+          while (!(csr_req && csr_addr == REG_INVAL_VPN_HI));
+          reference = edge_count + 1;
+
+          // The first trial reads the hit's page well before the command, answers the walks soon after it, and runs a
+          // longer marker stream because B is not known yet.
+          if (lead < 0) begin
+            send(3, CTX_A, hit_va, ACCESS_READ);
+            do
+              @(negedge core_clk);
+            while (!(csr_req && csr_addr == REG_INVAL_CMD));
+            command_seen = edge_count + 1;
+            void'(u_walker.release_page(CTX_A, covered_vpn, PAGE_4K, command_seen));
+            void'(u_walker.release_page(CTX_A, beside_vpn, PAGE_4K, command_seen + 2));
+            marker_first = command_seen + 1;
+            marker_count = MARKER_REQUESTS + 8;
+
+          // An answer due at edge E, and a request allowed from edge E, are accepted at E+1.
+          end else begin
+            void'(u_walker.release_page(CTX_A, covered_vpn, PAGE_4K, reference + lead + COVERED_AIMS[trial - 1] - 1));
+            void'(u_walker.release_page(CTX_A, beside_vpn, PAGE_4K, reference + lead + BESIDE_AIMS[trial - 1] - 1));
+            send(3, CTX_A, hit_va, ACCESS_READ, reference + lead + HIT_AIMS[trial - 1] - hit_lead);
+            marker_first = reference + lead - 3;
+            marker_count = MARKER_REQUESTS;
+          end
+          for (int i = 0; i < marker_count; i++)
+            send(MARKER_SLICE, CTX_A, va_in(marker_vpn, PAGE_4K), ACCESS_READ, marker_first + i - 1);
+        end
+
+        // Watch the pins at the falling edge, so that each transfer belongs to edge_count + 1.
+        while (!finished) begin
+          @(negedge core_clk);
+          if (walk_rsp_valid && walk_rsp_ready && walk_rsp_ctx == CTX_A) begin
+            if (walk_rsp_vpn == covered_vpn && covered_taken < 0) begin
+              covered_taken = edge_count + 1;
+              u_walker.hold_page(CTX_A, covered_vpn, PAGE_4K);
+            end
+            if (walk_rsp_vpn == beside_vpn && beside_taken < 0)
+              beside_taken = edge_count + 1;
+          end
+          if (sm_req_valid[3] && sm_req_ready[3] && sm_req_va[3] == hit_va && hit_accepted < 0) begin
+            hit_accepted = edge_count + 1;
+            hit_warp = sm_req_warp[3];
+          end
+          if (hit_warp >= 0 && hit_woken < 0 && sm_wake[3][hit_warp])
+            hit_woken = edge_count + 1;
+
+          // Retries of the marker's misses come after the sweep and are not counted.
+          if (pa_valid[MARKER_SLICE] && pa_ready[MARKER_SLICE]) begin
+            int w = pa_warp[MARKER_SLICE];
+            if (vpn_of(warps[MARKER_SLICE][w].va) == marker_vpn && warps[MARKER_SLICE][w].accepted >= marker_first
+                && warps[MARKER_SLICE][w].accepted < marker_first + 2 * marker_count
+                && warps[MARKER_SLICE][w].accepted > marker_last_hit)
+              marker_last_hit = warps[MARKER_SLICE][w].accepted;
+          end
+        end
+      join
+      done_edge = edge_count;
+
+      // The last hit of the marker must come before the last request of its stream, else B lies beyond it.
+      broadcast = -1;
+      if (marker_last_hit >= 0 && marker_last_hit < marker_first + marker_count - 1)
+        broadcast = marker_last_hit - 3;
+      if (lead < 0) begin
+        if (broadcast < 0 || hit_woken < 0) begin
+          fail($sformatf("inval_edge: the first trial found no broadcast edge (last marker hit at %0d) or no wake of the L2 hit",
+                         marker_last_hit));
+          break;
+        end
+        lead = broadcast - reference;
+
+        // A wake is seen four edges after its broadcast, and an unhindered hit is broadcast one edge after it reaches
+        // the collector.
+        hit_lead = hit_woken - 4 - hit_accepted;
+        $display("[%0d] inval_edge: broadcast at edge %0d, %0d edges after the INVAL_VPN_HI request and %0d after the INVAL_CMD request, and an L2 hit broadcast %0d edges after its lookup was accepted",
+                 edge_count, broadcast, lead, broadcast - command_seen, hit_lead);
+      end
+      $display("[%0d] inval_edge: trial %0d, B at edge %0d: covered walk taken at %s, walk beside at %s, L2 lookup accepted at %s and woken at %s",
+               edge_count, trial, broadcast,
+               from_broadcast(covered_taken, broadcast), from_broadcast(beside_taken, broadcast),
+               from_broadcast(hit_accepted, broadcast), from_broadcast(hit_woken, broadcast));
+      covered_edges = {covered_edges, " ", from_broadcast(covered_taken, broadcast)};
+      beside_edges = {beside_edges, " ", from_broadcast(beside_taken, broadcast)};
+      hit_edges = {hit_edges, " ", from_broadcast(hit_accepted + hit_lead - 1, broadcast)};
+
+      // After INVAL_DONE the covered pages miss in every slice and wait for a walk, while the page beside still hits.
+      late_va[0] = va_in(covered_vpn, PAGE_4K);
+      late_va[1] = va_in(covered_vpn, PAGE_4K);
+      late_va[2] = va_in(hit_vpn, PAGE_4K);
+      late_va[3] = va_in(hit_vpn, PAGE_4K);
+      send(1, CTX_A, late_va[0], random_access(), 0, covered_id);
+      send(5, CTX_A, late_va[1], random_access(), 0, covered_id);
+      send(3, CTX_A, late_va[2], random_access(), 0, hit_id);
+      send(6, CTX_A, late_va[3], random_access(), 0, hit_id);
+      send_hit(2, CTX_A, va_in(beside_vpn, PAGE_4K), beside_id);
+      wait_edges(MISS_WAIT);
+      if (!request_waits(1, late_va[0], done_edge) || !request_waits(5, late_va[1], done_edge))
+        fail($sformatf("inval_edge: trial %0d, a request for VPN %h after INVAL_DONE did not wait for a walk (walk in flight at the invalidation taken at %s)",
+                       trial, covered_vpn, from_broadcast(covered_taken, broadcast)));
+      if (!request_waits(3, late_va[2], done_edge) || !request_waits(6, late_va[3], done_edge))
+        fail($sformatf("inval_edge: trial %0d, a request for VPN %h after INVAL_DONE did not wait for a walk (L2 lookup accepted at %s)",
+                       trial, hit_vpn, from_broadcast(hit_accepted, broadcast)));
+      if (walks_for_page[page_key(CTX_A, covered_vpn)] - covered_walks != 1
+          || walks_for_page[page_key(CTX_A, hit_vpn)] - hit_walks != 1)
+        fail($sformatf("inval_edge: trial %0d, %0d and %0d more walks for the covered walk's page and the L2 hit's page, expected 1 and 1",
+                       trial, walks_for_page[page_key(CTX_A, covered_vpn)] - covered_walks,
+                       walks_for_page[page_key(CTX_A, hit_vpn)] - hit_walks));
+      if (walks_for_page[page_key(CTX_A, beside_vpn)] != beside_walks)
+        fail($sformatf("inval_edge: trial %0d, the walk beside the region, taken at %s, walked %0d more times, expected 0",
+                       trial, from_broadcast(beside_taken, broadcast),
+                       walks_for_page[page_key(CTX_A, beside_vpn)] - beside_walks));
+
+      // answer the held walks with the new translations
+      void'(u_walker.release_page(CTX_A, covered_vpn, PAGE_4K, edge_count));
+      void'(u_walker.release_page(CTX_A, hit_vpn, PAGE_4K, edge_count));
+      wait_quiet(1000, "inval_edge after the invalidation");
+    end
+    $display("[%0d] inval_edge: covered walks taken at%s", edge_count, covered_edges);
+    $display("[%0d] inval_edge: walks beside taken at%s", edge_count, beside_edges);
+    $display("[%0d] inval_edge: L2 hits due at the collector at%s (from the lookup's latency in the first trial)",
+             edge_count, hit_edges);
+    $display("[%0d] inval_edge: not judged: whether the L2 keeps the page beside the region, since no document gives the edge at which a sweep starts against a walker fill",
+             edge_count);
+    $display("[%0d] inval_edge: not seen at the pins: the stale mark of an L2 hit, since a hit read before the sweep also fails the epoch compare",
+             edge_count);
+    progress("inval_edge");
   endtask
 
   // every register
@@ -4137,6 +4410,7 @@ module tlb_cluster_tb;
       "inval": run_inval();
       "inval_scope3": run_inval_scope3();
       "inval_stream": run_inval_stream();
+      "inval_edge": run_inval_edge();
       "csr": run_csr();
       "core_reset": run_core_reset();
       "reg_reset": run_reg_reset();

@@ -97,8 +97,9 @@ figures and its sign-off run ended SIGNOFF PASS. The top was built by `make clus
   pins over 90 ps at SS, worst 94.6 ps, with 1,535 of 54,205 cells changed; flat timing of both B0 netlists
   passed). None of those builds is in the build folder any more, and their layouts carry the old RTL.
 - The bench's list takes at most 12 runs in sign-off, so `+test=stale_fault` runs as a step of
-  `+test=inval_stream` (it still runs alone by its name). The bench does not aim at a walker response accepted in
-  the cycle before an invalidation's broadcast, nor at a hit that reaches the collector in that cycle, and its
+  `+test=inval_stream` (it still runs alone by its name). `+test=inval_edge` sweeps walker responses and an L2 hit
+  across an invalidation's broadcast edge, but whether a hit that reaches the collector at that edge is marked
+  stale cannot be seen at the ports: a copy of the collector that leaves it unmarked passes the bench. The
   held-hit phase needs stray walker responses, outside the walker's contract, to hold hits long enough. The message
   model has one page per context, so the 2 MiB region compare is not exercised there (*Model checking*). The review
   of the covering rule left the window at the ports unstated (case C5) and gives no progress bound for L2-hit
