@@ -494,10 +494,55 @@ Detailed route: setup at SS, hold          +13.2 ps, +19.4 ps      +8.0 ps, +22.
 Threshold swap: setup at SS                not recorded            +14.5 ps
 ECO, routed: setup at SS, hold             not recorded            +16.0 ps, +22.6 ps
 ECO, routed: data pins over 120 ps at SS   not recorded            13
+Transition stage, routed: setup, hold      not recorded            +21.0 ps, +22.7 ps
+Final: data pins over 120 ps at SS         not recorded            0
 =========================================  ======================  ======================
 
 The ECO inserted 175 cells, resized 51, swapped 39 and removed 6 (0.37% of 72,489 instances), and its route from the
-guides took 81 minutes to no marker (14,376, 2,808, 2,302, 231, 61, 17, 8, 8, 0). The transition stage split 54 nets
-(89 pins over 110 ps) and its route was stopped after about 30 minutes, before its end, so this build has no final database,
-GDS or sign-off run yet: the next steps are ``make cluster-gds`` (the stages after the ECO), the sign-off run, and the
-B0 top on the new B0 slice.
+guides took 81 minutes to no marker (14,376, 2,808, 2,302, 231, 61, 17, 8, 8, 0). A first run of the transition
+stage was stopped during its route to land. ``make cluster-gds`` then ran it again from the saved ECO database: it
+split 54 nets (89 pins over 110 ps) with 54 BUFx6f, and its route from the guides took 95 minutes on 12 threads to no
+marker (16,149, 3,184, 2,447, 151, 71, 50, 56, 20, 20, 0). The threshold swap moved 12 drivers to SLVT and found no
+path into the slices under its margin. The final database has 54,912 cells (18.0% SLVT, ``make targets-top``), and
+the final report gives setup +21.0 ps at SS (a crossbar request at +37.7 ps, a grant at +52.6 ps) and hold +22.7 ps
+at FF. Its clock report spreads the band's flops over 109.5 ps at SS in late arrivals (66.5 ps at FF), against the
+60 ps aim, with taps 7, 0 and 4 the widest (77.1, 65.7 and 63.9 ps), and puts the slices' flops 6.9 to 10.9 ps
+after the top's.
+
+``signoff run signoff/tlb_cluster.toml -j 8 --record --out build/signoff-top`` ran on this build from a clean
+checkout of commit 04fcc79 (whose ``build`` link led to the same build folder), so that the bench under change in
+the working tree stayed out of it. The top's B0 ECO ran beside it for 20 minutes and was stopped when free memory
+fell under 4 GB. The run took 86 minutes and ended ``SIGNOFF PASS`` (28 checks pass; the lock has no reference in
+such a checkout and was compared separately, ``--only lock``, PASS):
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 2703 s
+   PASS  slack        39 of 39 items passed, 2703 s
+   PASS  clocks       16 of 16 items passed, 3805 s
+   PASS  routing      6 of 6 items passed, 4685 s
+   PASS  drc          3 of 3 items passed, 5178 s
+   SIGNOFF PASS tlb_cluster: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+================================ ==================================================================
+Figure (sign-off)                Value
+================================ ==================================================================
+Setup at SS, func                +22.4 ps, ``u_walk_queue/response_vpn[33]`` to ``u_broadcast/bcast_l2_write[3]``
+Hold at SS / TT / FF             +52.7 / +34.9 / +22.9 ps (both modes; FF: ``u_slice0/miss_type[0]`` into
+                                 ``u_bank_arbiter0``)
+Worst data transition            113.1 ps at SS (``place58521/A``), 0 pins over 120 ps in any corner or mode
+Clock slew at TT                 31.1 ps, 0 of 4,250 pins over 60 ps
+Port skew of core_clk, func      21.7 ps at SS, 14.6 at TT, 11.8 at FF (at most 62.5)
+Static IR drop                   1.37% VDD, 1.36% VSS (at most 2.25%); with the slice's, 1.87% and 1.90%
+                                 (``make targets-ir``, at most 3%)
+Power at TT                      424.0 mW
+Cell area, synthesis cells       7,142.6 um2, 18,602
+================================ ==================================================================
+
+``make cluster-picture`` redrew ``doc/images/cluster_routed.png`` from this build. ``make targets-channels``
+passes (9.94 to 10.37 um), and ``make cluster-scan-sim`` shifts through all 36 chains (SCAN PASS, 153 s).
+
+``make flat-timing`` (both netlists flat, each with its own parasitics) passes in both modes at SS and FF: setup
++21.0 ps at SS in the top (+34.9 ps out of the slices, +27.9 ps into them) and hold +9.8 ps at FF inside the
+slices. ``signoff run signoff/tlb_cluster.toml --only gatesim`` on this build, with the bench of commit 961e7df
+(``+test=inval_edge`` inside ``+test=inval_stream``), passes 24 of 24 runs on the synthesized and the final netlist.

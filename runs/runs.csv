@@ -49,3 +49,5 @@ top with the clock spine and fitted wires,tlb_cluster,final after the ECO (extra
 "top from the RTL of the invalidation fixes",tlb_cluster,detailed route (extracted),8149e65,0.0080,0.0,0.0226,0,0,,cluster-closure.rst
 "top from the RTL of the invalidation fixes",tlb_cluster,ECO (extracted),8149e65,0.0160,0.0,0.0226,0,0,,cluster-closure.rst
 "slice B0 ECO with the tag SRAM clock net's guides on M5 and M6",tlb_slice,B0 ECO (extracted),36d8775,,,0.0047,,0,,eco-b0.rst
+"top from the RTL of the invalidation fixes",tlb_cluster,final (extracted),8149e65,0.0210,0.0,0.0227,0,0,7142.6,cluster-closure.rst
+"top from the RTL of the invalidation fixes",tlb_cluster,sign-off,8149e65,0.0224,0.0,0.0229,0,0,7142.6,cluster-closure.rst

@@ -2,19 +2,19 @@ name,figure,value
 tlb_cluster,bench_hit_latency_cycles,3
 tlb_cluster,bench_lookups_per_cycle,8
 tlb_cluster,bench_wake_latency_cycles,5
-tlb_cluster,cell_area_um2,7032.77
+tlb_cluster,cell_area_um2,7142.61
 tlb_cluster,core_area_um2,243127
 tlb_cluster,die_area_um2,245773
 tlb_cluster,excepted_endpoints,4674
 tlb_cluster,exceptions,13
-tlb_cluster,hold_slack_ns,0.020401
+tlb_cluster,hold_slack_ns,0.02292
 tlb_cluster,max_delays_ns,1.25
 tlb_cluster,period_ns,1.25
-tlb_cluster,power_mw,424.033
-tlb_cluster,setup_slack_ns,0.024997
-tlb_cluster,synth_cells,18020
+tlb_cluster,power_mw,423.975
+tlb_cluster,setup_slack_ns,0.022448
+tlb_cluster,synth_cells,18602
 tlb_cluster,timed_endpoints,27262
-tlb_cluster,wire_length_um,1.00142e+06
+tlb_cluster,wire_length_um,1.01675e+06
 tlb_cluster_b0,b0_changed_cells,1535
 tlb_cluster_b0,bench_hit_latency_cycles,3
 tlb_cluster_b0,bench_lookups_per_cycle,8

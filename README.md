@@ -6,17 +6,16 @@ hardened slice (`tlb_slice`, placed eight times as `u_slice0` to `u_slice7`) wit
 band south of the slices joins them with a crossbar for misses, broadcasts fills, faults, invalidations and replays
 to every slice in one order, and talks to the page walker, the fault handler and a register port. The design is
 built on ASAP7 at 800 MHz with 64 SRAMs. The slice is routed at its fixed outline and signed off (SIGNOFF PASS,
-rebuilt from an empty build folder on inputs unchanged since commit 98b4bd5). The top's RTL changed after its last
-signed-off layout (commit a905790, SIGNOFF PASS): `INVAL_CMD` scope 3 is now broadcast as scope 0, and a walk in
-flight is marked stale only by an invalidation that covers it. The top rebuilt from that RTL is routed through its
-ECO stage (setup +16.0 ps at SS, hold +22.6 ps at FF on extracted wires) and has no final database or sign-off run
-yet. In B0 the slice now meets its own B0 check (the tag SRAM's clock pin at 62.2 ps, 73.7 ps before) and is
-signed off (SIGNOFF PASS); the B0 top has not been built on the new RTL.
+rebuilt from an empty build folder on inputs unchanged since commit 98b4bd5). The top was laid out again from the RTL of commit
+8149e65, in which `INVAL_CMD` scope 3 is broadcast as scope 0 and a walk in flight is marked stale only by an
+invalidation that covers it, and signed off (SIGNOFF PASS, setup +22.4 ps at SS, hold +22.9 ps at FF). In B0 the
+slice meets its own B0 check (the tag SRAM's clock pin at 62.2 ps) and is signed off (SIGNOFF PASS); the B0 top has
+not yet been signed off on the new A0 top.
 
 ![Routed cluster](doc/images/cluster_routed.png)
 
-The top as built by `make cluster-gds` at commit a905790, from the RTL before the invalidation fixes (on the routed
-slice's views of the same build), drawn by
+The top as built by `make cluster-gds` from the RTL of commit 8149e65 (flow of a14fd8c, on the routed slice's views
+of the same build folder), drawn by
 `make cluster-picture` from the final DEF without fill and taps. The eight slices stand in a row
 under the SM pins. The bank arbiters sit below their slices, the collector and broadcast at the centre of the band,
 and the walk queue, fault buffer and register port at the east end. Grey cells are repair, hold and port buffers.
@@ -38,13 +37,13 @@ figure on a path through them is an estimate. The flow's own gates at each stage
 | Item | Target | Measured | Run | Commit |
 |---|---|---|---|---|
 | Slice sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass, 6 not applicable, the outline's goals among them | `signoff run signoff/tlb_slice.toml -j 3 --record` | slice rebuilt on 98b4bd5's inputs, run at 621d409 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, 5 not applicable, on the RTL before the invalidation fixes; the top of the current RTL (8149e65) has no sign-off run | `signoff run signoff/tlb_cluster.toml -j 8 --record` | a905790 |
-| Setup at SS, both modes | WNS >= 0 | slice +10.3 ps at sign-off; top +25.0 ps at sign-off on a905790 (a crossbar request, `u_slice0/miss_vpn[4]` into `u_bank_arbiter7`); top of 8149e65 +16.0 ps after its ECO stage (flow's report) | sign-off's slack check; the flow's ECO report | slice 98b4bd5's inputs, top a905790 and 8149e65 |
-| Hold at SS and FF, both modes | WNS >= 0 | slice +9.8 ps at sign-off; top +46.6 ps at SS, +20.4 ps at FF at sign-off on a905790; top of 8149e65 +22.6 ps at FF after its ECO stage | sign-off's slack check; the flow's ECO report | as above |
-| Flat timing across the slices | setup and hold >= 0 at SS and FF, both modes | passes: func at SS +19.6 ps (out of the slices; +22.9 ps into them), hold +9.8 ps at FF inside the slices; func FF, shift SS and FF pass | `make flat-timing` | a905790 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass, 6 not applicable (the lock, compared on its own, passes) | `signoff run signoff/tlb_cluster.toml -j 8 --record` | top of 8149e65's RTL, run at 04fcc79 |
+| Setup at SS, both modes | WNS >= 0 | slice +10.3 ps at sign-off; top +22.4 ps at sign-off (`u_walk_queue/response_vpn[33]` to `u_broadcast`) | sign-off's slack check | slice 98b4bd5's inputs, top of 8149e65's RTL |
+| Hold at SS and FF, both modes | WNS >= 0 | slice +9.8 ps at sign-off; top +52.7 ps at SS, +22.9 ps at FF at sign-off | sign-off's slack check | as above |
+| Flat timing across the slices | setup and hold >= 0 at SS and FF, both modes | passes: func at SS +21.0 ps (in the top; +34.9 ps out of the slices, +27.9 ps into them), hold +9.8 ps at FF inside the slices; func FF, shift SS and FF pass | `make flat-timing` | top of 8149e65's RTL |
 | Setup uncertainty | 38 ps | 38 ps in every SDC | constraints/ | |
 | Hold uncertainty | 5 ps (B0: 10 ps) | 5 ps in every SDC | constraints/ | |
-| Max transition | 120 ps (B0: 90 ps data, 70 ps clock) | slice: none over 120 ps at sign-off; top: none over 120 ps at sign-off (worst 112.3 ps at SS); B0 slice: no data pin over 90 ps and no clock pin over 70 ps (tag SRAM clock 62.2 ps, worst clock pin 64.9 ps); B0 top: 11 data pins over 90 ps at SS at sign-off (18 in the project's check, worst 95.0 ps), no clock pin over 70 ps | sign-off's electrical check, `make slice-b0-check`, `make cluster-b0-check` | 98b4bd5, a905790 (B0 slice: 36d8775; B0 top: a14fd8c's flow on the RTL before the invalidation fixes, checked at 6409e91) |
+| Max transition | 120 ps (B0: 90 ps data, 70 ps clock) | slice: none over 120 ps at sign-off; top: none over 120 ps at sign-off (worst 113.1 ps at SS); B0 slice: no data pin over 90 ps and no clock pin over 70 ps (tag SRAM clock 62.2 ps, worst clock pin 64.9 ps); B0 top: 11 data pins over 90 ps at SS at sign-off (18 in the project's check, worst 95.0 ps), no clock pin over 70 ps | sign-off's electrical check, `make slice-b0-check`, `make cluster-b0-check` | slice 98b4bd5's inputs, top of 8149e65's RTL (B0 slice: 36d8775; B0 top: a14fd8c's flow on the RTL before the invalidation fixes, checked at 6409e91) |
 | B0 sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS with the tag SRAM clock net on M5 and M6 (setup +5.4 ps, hold +4.7 ps with 10 ps uncertainty, 95 cells changed, 29 checks pass); top (RTL before the invalidation fixes): SIGNOFF OPEN, every check passes but the data transition (11 pins over 90 ps at SS, none at TT or FF), setup +20.0 ps, hold +14.7 ps at FF, 1,535 of 54,205 cells changed (goal at most 1,626), equivalent to the A0 netlist | `signoff run signoff/tlb_slice_b0.toml -j 3 --record`, `signoff run signoff/tlb_cluster_b0.toml -j 8 --record` | slice 36d8775, top built with a14fd8c's flow and signed off at 6409e91 |
 | B0 flat timing | setup and hold >= 0 at SS and FF, both modes, 10 ps hold uncertainty | passes: setup +14.8 ps at SS out of the slices, hold +4.9 ps at FF inside the slices | `make flat-timing-b0` | B0 top of a14fd8c's flow, run at e2b6be7 |
 | Port budgets | SM request 550 ps, wake 500 ps, PA 625 ps, walker and fault 450 ps, register port 2 ns | as given, in the top's SDC | constraints/ | |
@@ -52,12 +51,12 @@ figure on a path through them is an estimate. The flow's own gates at each stage
 | Fill broadcast to wake | at most 4 cycles | 4 (3 for warps waiting in the table, 4 for misses that meet the fill in flight), over all 11 bench runs; walker response to wake 5 | `make wake`; bench | 1bd2b19 |
 | Lookups per cycle | at least 7.9 | 8.000 | bench, `+test=workload` | 1bd2b19 |
 | Slice utilization | 54%, outline fixed at RTL freeze | 54.33% routed at the 102.384 x 180.36 um core, die 106.704 x 184.68 um | `make targets-slice`, sign-off's goals | slice 98b4bd5's inputs |
-| Channels between slices | at most 12 um | 9.94 to 10.37 um, routed | `make targets` | 1bd2b19 |
-| SLVT share | at most 25% per level | slice 8.4% (3,189 of 38,121 cells), routed; top 18.9% (8,342 of 44,223 cells) placed, no routed count yet | `make targets-slice`; the top's placement report | slice 98b4bd5's inputs, top 8149e65 |
+| Channels between slices | at most 12 um | 9.94 to 10.37 um, routed | `make targets-channels` | top of 8149e65's RTL |
+| SLVT share | at most 25% per level | slice 8.4% (3,189 of 38,121 cells), routed; top 18.0% (9,906 of 54,912 cells), routed | `make targets-slice`, `make targets-top` | slice 98b4bd5's inputs, top of 8149e65's RTL |
 | Hold buffers | under 8% of slice cell area | 4.46% (3,844 buffers, 280.2 um2) | `make targets-slice` | slice 98b4bd5's inputs |
-| Static IR drop | 3% per rail, slice and top together | slice 0.49% VDD, 0.54% VSS at sign-off; top 1.37% VDD, 1.36% VSS at sign-off fed at the bumps; their sum was not checked again by `make targets-ir` (last run on f651df9 and 1bd2b19) | both sign-off runs | slice 98b4bd5's inputs, top a905790 |
+| Static IR drop | 3% per rail, slice and top together | 1.87% VDD, 1.90% VSS (slice 0.49% and 0.54%, top 1.37% and 1.36% fed at the bumps) | both sign-off runs, `make targets-ir` | slice 98b4bd5's inputs, top of 8149e65's RTL |
 | SRAM power | 4 mW per 256-word SRAM, 1.5 mW per 32x46 | within the limits of signoff/tlb_slice.limits.toml at TT on the workload (estimate: typical views only); slice 52.4 mW | slice sign-off's power check | f651df9 |
-| Scan shift through every chain | every chain passes, a cut chain fails | slice: 4 chains pass, a cut chain 2 fails; top: 36 chains pass, a cut chain 34 fails; rebuilt top and both B0 netlists: every chain passes (cut chains not repeated) | `make slice-scan-sim`, `make cluster-scan-sim`, `make b0-scan-sim` | f651df9, 1bd2b19; a14fd8c's flow for the rebuilt top and B0 top |
+| Scan shift through every chain | every chain passes, a cut chain fails | slice: 4 chains pass, a cut chain 2 fails; top: 36 chains pass, a cut chain 34 fails; later tops and both B0 netlists: every chain passes (cut chains not repeated) | `make slice-scan-sim`, `make cluster-scan-sim`, `make b0-scan-sim` | f651df9, 1bd2b19; the top of 8149e65's RTL; a14fd8c's flow for the B0 top |
 | Coverage | 90% lines and branches | top 100% lines, 99.6% branches; slice 100% and 100% | `signoff --only coverage` in CI | CI trial at 36d8775 |
 | Mutants | 26 of 30, 14 of 20 in control | top 30 of 30 and 19 of 20; slice 30 of 30 and 20 of 20 | `signoff --only mutants` in CI | CI trial at 36d8775 |
 
@@ -85,17 +84,12 @@ routed slice is at 54.3% there, and its sign-off holds the outline as goals.
 The build folder was empty at the start of the latest builds, so both levels were built again from the committed
 files. The slice (`make slice-gds slice-abstract`, inputs unchanged since commit 98b4bd5) came out with the same
 figures and its sign-off run ended SIGNOFF PASS. The top was built by `make cluster-gds` from the RTL of commit
-8149e65 (runs/cluster-closure.rst, section Top rebuilt from the RTL of the invalidation fixes):
+8149e65 and signed off (runs/cluster-closure.rst, section Top rebuilt from the RTL of the invalidation fixes).
 
-- It is routed through its ECO stage: setup +16.0 ps at SS, hold +22.6 ps at FF, 13 data pins over 120 ps, no
-  route marker. The transition stage, the threshold swap, the final database and GDS, the sign-off run, the layout
-  picture, flat timing, `make targets` and the scan shift simulation of this top are still to be run, so the A0 top
-  figures in this file come from commit a905790's build, whose RTL had the two faults. The B0 top has to be built
-  again on it and on the new B0 slice.
-- The top of a905790 was signed off (setup +25.0 ps at SS, hold +20.4 ps at FF, worst data transition 112.3 ps,
-  IR drop 1.37%, drc and lvs clean), and so were its B0 ECO's figures in the table (B0 top SIGNOFF OPEN on 11 data
-  pins over 90 ps at SS, worst 94.6 ps, with 1,535 of 54,205 cells changed; flat timing of both B0 netlists
-  passed). None of those builds is in the build folder any more, and their layouts carry the old RTL.
+- The B0 top has not yet been built on this A0 top and the new B0 slice, so it has no B0 check or sign-off run.
+  The B0 top of the old RTL (flow of a14fd8c) was SIGNOFF OPEN on 11 data pins over 90 ps at SS (worst 94.6 ps,
+  1,535 of 54,205 cells changed), and flat timing of both B0 netlists passed there. That build is gone from the
+  build folder, and the B0 rows of the table and of signoff/pending describe it.
 - The bench's list takes at most 12 runs in sign-off, so `+test=stale_fault` runs as a step of
   `+test=inval_stream` (it still runs alone by its name). `+test=inval_edge` sweeps walker responses and an L2 hit
   across an invalidation's broadcast edge, but whether a hit that reaches the collector at that edge is marked
@@ -111,9 +105,9 @@ figures and its sign-off run ended SIGNOFF PASS. The top was built by `make clus
 - The ECO and transition stages route the whole top again from the guides, about an hour each on 12 threads. An
   incremental route stalled (1,829 markers) and the second route moves slack by up to 9 ps and transitions by a few
   ps on untouched nets.
-- The clock spine spreads the band's flops over 95.4 ps at SS on the tree's estimate, against the aim of 60 ps. The
-  taps whose bank lookup gate took delay buffers for its late enable (0, 1, 6 and 7) arrive 36 to 64 ps after their
-  slices.
+- The clock spine spreads the band's flops over 109.5 ps at SS on the routed top (late arrivals, 66.5 ps at FF),
+  against the aim of 60 ps. Taps 7, 0 and 4 spread most (77.1, 65.7 and 63.9 ps). Sign-off's port skew, which is
+  within its limit, is 21.7 ps at SS.
 - B0, slice: the ECO now gives the tag SRAM's clock net, the one leaf with a load over 67 ps at SS on the A0 wires,
   guides on M5 and M6 for its route from the guides (runs/eco-b0.rst). The route reached no marker in 195 minutes,
   and `make slice-b0-check` passes: no data pin over 90 ps, no clock pin over 70 ps (the SRAM's pin at 62.2 ps,
