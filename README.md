@@ -114,8 +114,8 @@ figures and its sign-off run ended SIGNOFF PASS. The top was built by `make clus
   73.7 ps on the build before), no hold endpoint under 5 ps. Its B0 sign-off run (`-j 3 --record`) ended
   SIGNOFF PASS: setup +5.4 ps, hold +4.7 ps, 95 cells changed. The B0 SDCs of both levels carry the 70 ps clock
   transition limit beside the 90 ps data limit. `make slice-b0-clock-reroute`, the third attempt's reroute of the
-  net on a routed slice, ran at commit 6409e91; it stays in the tree outside the B0 chain and nothing reads its
-  result.
+  net on a routed slice, and `make slice-b0-clock-estimate`, its estimate of the pin on both layer ranges, ran at
+  commit 6409e91; they stay in the tree outside the B0 chain and nothing reads their results.
 - `make handoff` ran whole on the builds of a905790 and its B0 ECO; it has not run on the current builds.
 - The scan shift simulation never lowers `scan_en`, so capture is not simulated.
 - One of the top's control mutants survives: the reset of a slice's second request register (`req1_valid` in
