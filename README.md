@@ -116,7 +116,8 @@ figures and its sign-off run ended SIGNOFF PASS. The top was built by `make clus
   transition limit beside the 90 ps data limit. `make slice-b0-clock-reroute`, the third attempt's reroute of the
   net on a routed slice, and `make slice-b0-clock-estimate`, its estimate of the pin on both layer ranges, ran at
   commit 6409e91; they stay in the tree outside the B0 chain and nothing reads their results.
-- `make handoff` ran whole on the builds of a905790 and its B0 ECO; it has not run on the current builds.
+- `make handoff` ran whole on the builds of a905790 and its B0 ECO. On the current builds only `make handoff-a0` has
+  run (commit 9816b9d, 18 files), since the B0 top is not built.
 - The scan shift simulation never lowers `scan_en`, so capture is not simulated.
 - One of the top's control mutants survives: the reset of a slice's second request register (`req1_valid` in
   `u_slice4`) held off. `make mutant-proofs` proves by k-induction that the request stage and this mutant are equal
