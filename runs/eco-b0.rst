@@ -357,3 +357,30 @@ pending row; TT and FF have no pin over 90 ps now (29 and 24 on the build before
 
 Sign-off counts 11 pins where the project's check counts 18; the two were not reconciled pin by pin. The slice in
 this top is the B0 slice of commit 98b4bd5's build, with its clock pin at 73.7 ps.
+
+Top, on the A0 top of the invalidation fixes
+--------------------------------------------
+
+``make cluster-b0`` on the signed-off A0 top from the RTL of commit 8149e65 (``cluster-closure.rst``) and the B0
+slice of commit 36d8775, with the scripts of commit 7f5ac2f. A first start ran beside the A0 top's sign-off run and
+was stopped 20 minutes into its detailed route, when free memory fell under 4 GB. The second start ran alone, on 12
+threads, beside a CI trial for its first 15 minutes.
+
+The ECO read 1,608 data pins over 90 ps on 765 nets at SS (worst 115.4 ps), none on a clock pin, and hold +47.6 ps at
+SS and +17.7 ps at FF with 10 ps of uncertainty. Resizing in place left 584 pins, buffering 3 pins on 2 nets (worst
+97.8 ps, estimate), with setup +21.0 ps and hold +15.4 ps at FF. It changed 1,287 of 54,912 instances (387 added,
+900 resized, 2.34%; 1,647 allowed).
+
+Its route from the guides ran 99 minutes and stopped with 21 markers (20,608, 3,561, 2,897, 435, 312, 168, 159,
+123, 123, 67, 23, 21, 21), so the stage failed and kept its database as ``eco_b0_markers.odb``. Every marker lies in
+one spot of about 2.3 x 2.5 um at x = 918.9 to 921.2 um, y = 37.9 to 40.4 um (9 shorts, 6 end-of-line keep-outs, 4
+spacings, 2 cut spacings on V3 and V4). The cells there are the walk queue's compare logic, rows of XOR2x2, XNOR2x2,
+AND4 and OR4 cells. The ECO changed only the threshold of three inverters in that spot, with no change of footprint,
+so the spot is as dense as in A0, whose transition stage routed it to no marker in its ninth pass; this route
+found a different order of nets there and did not clear it.
+
+Not yet run on this top: the transition and threshold passes, the final database, ``make cluster-b0-check``, the
+B0 sign-off, flat timing of the B0 netlists and ``make b0-scan-sim``. The next run should repair the spot on the
+routed database, by taking off the wires of the nets with a pin in the marked area and routing again from their
+guides, which ``signoff help closing`` (ASAP7 at 20,000 cells and more) gives for an ECO route that stalls, as a
+step of the ECO stage before it gives up.

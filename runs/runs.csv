@@ -51,3 +51,4 @@ top with the clock spine and fitted wires,tlb_cluster,final after the ECO (extra
 "slice B0 ECO with the tag SRAM clock net's guides on M5 and M6",tlb_slice,B0 ECO (extracted),36d8775,,,0.0047,,0,,eco-b0.rst
 "top from the RTL of the invalidation fixes",tlb_cluster,final (extracted),8149e65,0.0210,0.0,0.0227,0,0,7142.6,cluster-closure.rst
 "top from the RTL of the invalidation fixes",tlb_cluster,sign-off,8149e65,0.0224,0.0,0.0229,0,0,7142.6,cluster-closure.rst
+"B0 top on the A0 top of the invalidation fixes",tlb_cluster_b0,B0 ECO route,7f5ac2f,,,,0,21,,eco-b0.rst

@@ -86,8 +86,10 @@ files. The slice (`make slice-gds slice-abstract`, inputs unchanged since commit
 figures and its sign-off run ended SIGNOFF PASS. The top was built by `make cluster-gds` from the RTL of commit
 8149e65 and signed off (runs/cluster-closure.rst, section Top rebuilt from the RTL of the invalidation fixes).
 
-- The B0 top has not yet been built on this A0 top and the new B0 slice, so it has no B0 check or sign-off run.
-  The B0 top of the old RTL (flow of a14fd8c) was SIGNOFF OPEN on 11 data pins over 90 ps at SS (worst 94.6 ps,
+- The B0 top is not built on this A0 top and the new B0 slice. `make cluster-b0` stopped after its ECO's route, which
+  left 21 markers in one spot of the walk queue's compare logic (runs/eco-b0.rst, section Top, on the A0 top of the
+  invalidation fixes), so there is no B0 check or sign-off run of it. The ECO itself had left 3 data pins over
+  90 ps on its estimate with 1,287 of 54,912 cells changed. The B0 top of the old RTL (flow of a14fd8c) was SIGNOFF OPEN on 11 data pins over 90 ps at SS (worst 94.6 ps,
   1,535 of 54,205 cells changed), and flat timing of both B0 netlists passed there. That build is gone from the
   build folder, and the B0 rows of the table and of signoff/pending describe it.
 - The bench's list takes at most 12 runs in sign-off, so `+test=stale_fault` runs as a step of
