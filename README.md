@@ -9,8 +9,8 @@ built on ASAP7 at 800 MHz with 64 SRAMs. The slice is routed at its fixed outlin
 rebuilt from an empty build folder on inputs unchanged since commit 98b4bd5). The top was laid out again from the RTL of commit
 8149e65, in which `INVAL_CMD` scope 3 is broadcast as scope 0 and a walk in flight is marked stale only by an
 invalidation that covers it, and signed off (SIGNOFF PASS, setup +22.4 ps at SS, hold +22.9 ps at FF). In B0 the
-slice meets its own B0 check (the tag SRAM's clock pin at 62.2 ps) and is signed off (SIGNOFF PASS); the B0 top has
-not yet been signed off on the new A0 top.
+slice meets its own B0 check (the tag SRAM's clock pin at 62.2 ps) and is signed off (SIGNOFF PASS); the B0 top's
+ECO route on the new A0 top ended with 21 markers, so the B0 top is not signed off.
 
 ![Routed cluster](doc/images/cluster_routed.png)
 
