@@ -200,6 +200,8 @@ Walk queue
 The queue holds up to ``WALKS`` walks, and a walk's tag is its entry number. There is never more than one walk
 for a page and context in flight. An L2 miss on a page and context that already has a walk is dropped, and its
 pending entries wait for that walk's fill. ``walk_req`` is sent from a register and held until it is taken.
+An entry's stale mark is cleared when a walk is allocated to it, even in the cycle in which an invalidation is
+broadcast, because the new walk is offered to the walker only after that broadcast.
 
 A walker response is registered at the east edge. It matches when its tag names a walk in flight with the same VPN
 and context. A match frees the walk and is broadcast in the next cycle as a fill (with the top's epoch and

@@ -191,6 +191,8 @@ module cluster_walk_queue
     );
   end
 
+  // Clear the stale mark of an entry as it is allocated, even at an invalidation. Until that edge its issued bit
+  // and page are still the previous walk's.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       valid <= '0;
@@ -199,7 +201,7 @@ module cluster_walk_queue
     end else begin
       valid <= (valid & ~release_entry) | allocate;
       issued <= (issued & ~allocate) | (issue_winner & {WALKS{issue}});
-      stale <= (stale & ~allocate) | (issued & covered & {WALKS{inval_taken}});
+      stale <= (stale | (issued & covered & {WALKS{inval_taken}})) & ~allocate;
     end
   end
 

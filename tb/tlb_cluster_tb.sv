@@ -3259,6 +3259,7 @@ module tlb_cluster_tb;
     stale_fault_counted();
     check_fault_sleep = 0;
     sweep_broadcast_edge();
+    sweep_allocation_edge();
     hits_held_through_stream();
   endtask
 
@@ -3893,6 +3894,295 @@ module tlb_cluster_tb;
     progress("inval_edge");
   endtask
 
+  // the allocation edge sweep alone
+  task automatic run_inval_alloc();
+    u_walker.delay_min = 3;
+    u_walker.delay_max = 8;
+    sweep_allocation_edge();
+  endtask
+
+  // name an edge by its offset from the edge C that first samples the INVAL_CMD request
+  function automatic string command_text(longint offset);
+    return offset >= 0 ? $sformatf("C+%0d", offset) : $sformatf("C-%0d", -offset);
+  endfunction
+
+  // Walks of context B allocated around edge B, at which an invalidation of context A is loaded into the broadcast
+  // register. None of them is covered, so each must complete as usual. A freed walk-queue entry keeps the page and
+  // issued bit of its last walk, so each pass first holds sixteen walks of context A in one 2 MiB region at the
+  // walker, one in every entry, and the invalidation covers the old walk of whichever entry is allocated at B.
+  // Sixteen requests of context B, each for a page in a region of its own, are then accepted 4 cycles apart over the
+  // 64 cycles around C, and four passes move them one cycle at a time, so that one walk meets the allocation edge
+  // whatever the phase of the register crossing. The walks are held until INVAL_DONE. In passes 0 to 3 the pages are
+  // unmapped, and every fault must be recorded while its warp sleeps until a replay. In passes 4 to 7 they are mapped,
+  // and every fill must install, so the warp is woken once and its retry hits without a second walk. Scopes 2 and 1
+  // alternate, in the opposite order for fills, so that each offset meets both. SM 7 requests the page named by
+  // INVAL_VPN in every cycle after C, and its last hit, accepted at B+3, places B.
+  task automatic sweep_allocation_edge();
+    localparam int SPACING = 4;
+    localparam int PASSES = 2 * SPACING;
+    localparam int MARKER_SLICE = 7;
+    localparam int MARKER_REQUESTS = 20;
+    localparam int SETTLE_LIMIT = 400;
+    localparam int OUTCOME_WAIT = 12;
+
+    // A walk allocated at edge E is offered from E+1 and taken at E+2, since the walker is always ready here.
+    localparam int OFFER_DELAY = 2;
+    bit sleep_checked;
+    string edge_requests [2];
+
+    sleep_checked = check_fault_sleep;
+    u_walker.request_ready_percent = 100;
+    u_faults.ready_percent = 100;
+    edge_requests[0] = "";
+    edge_requests[1] = "";
+    $display("[%0d] inval_alloc: walks of context B allocated across the broadcast edge of invalidations of context A",
+             edge_count);
+    for (int pass = 0; pass < PASSES; pass++) begin
+      bit faulted;
+      int phase;
+      logic [1:0] scope;
+      logic [36:0] region;
+      logic [36:0] old_vpns [WALK_LIMIT];
+      logic [36:0] marker_vpn;
+      logic [36:0] vpns [WALK_LIMIT];
+      logic [48:0] vas [WALK_LIMIT];
+      logic [1:0] accesses [WALK_LIMIT];
+      int slices [WALK_LIMIT];
+      int ids [WALK_LIMIT];
+      int walks_before [WALK_LIMIT];
+      int warp_of [WALK_LIMIT];
+      int wakes [WALK_LIMIT];
+      longint accepted [WALK_LIMIT];
+      longint retried [WALK_LIMIT];
+      longint taken [WALK_LIMIT];
+      longint answered [WALK_LIMIT];
+      longint first_wake [WALK_LIMIT];
+      longint completed [WALK_LIMIT];
+      int outstanding_before;
+      bit finished;
+      bit settled;
+      longint reference;
+      longint command_seen;
+      longint broadcast;
+      longint marker_first;
+      longint marker_last_hit;
+      string kind;
+      string at_edge;
+      string offsets;
+
+      faulted = pass < SPACING;
+      phase = pass % SPACING;
+      scope = (pass + pass / SPACING) % 2 ? INVALIDATE_CONTEXT : INVALIDATE_PAGE;
+      kind = faulted ? "faults" : "fills";
+      check_fault_sleep = faulted;
+
+      // one walk of context A in every walk-queue entry, answered and retried
+      region = new_page(PAGE_2M);
+      outstanding_before = u_walker.outstanding_walks();
+      foreach (old_vpns[k]) begin
+        bit known;
+        do begin
+          old_vpns[k] = region | 37'(random_range(0, 511));
+          known = 0;
+          for (int i = 0; i < k; i++)
+            if (old_vpns[i] == old_vpns[k])
+              known = 1;
+        end while (known);
+        void'(map_random(CTX_A, old_vpns[k], PAGE_4K));
+        u_walker.hold_page(CTX_A, old_vpns[k], PAGE_4K);
+        send(k % SMS, CTX_A, va_in(old_vpns[k], PAGE_4K), random_access());
+      end
+      marker_vpn = old_vpns[MARKER_SLICE];
+      for (int i = 0; i < 300 && u_walker.outstanding_walks() < outstanding_before + WALK_LIMIT; i++)
+        wait_edges(1);
+      if (u_walker.outstanding_walks() != outstanding_before + WALK_LIMIT)
+        fail($sformatf("inval_alloc: pass %0d, %0d walks of context %h held, expected %0d", pass,
+                       u_walker.outstanding_walks() - outstanding_before, CTX_A, WALK_LIMIT));
+      foreach (old_vpns[k])
+        void'(u_walker.release_page(CTX_A, old_vpns[k], PAGE_4K, edge_count));
+      wait_quiet(1000, "inval_alloc walks of context A");
+
+      // pages of context B in every bank, requested by SMs 0 to 6
+      foreach (vpns[j]) begin
+        vpns[j] = new_page(PAGE_4K, j % SMS);
+        vas[j] = va_in(vpns[j], PAGE_4K);
+        accesses[j] = random_access();
+        slices[j] = (j + 6) % MARKER_SLICE;
+        ids[j] = faulted ? -1 : map_random(CTX_B, vpns[j], PAGE_4K);
+        walks_before[j] = walks_for_page[page_key(CTX_B, vpns[j])];
+        warp_of[j] = -1;
+        wakes[j] = 0;
+        accepted[j] = -1;
+        retried[j] = -1;
+        taken[j] = -1;
+        answered[j] = -1;
+        first_wake[j] = -1;
+        completed[j] = -1;
+        u_walker.hold_page(CTX_B, vpns[j], PAGE_4K);
+      end
+      $display("[%0d] inval_alloc: pass %0d, %s at a scope %0d invalidation, requests every %0d cycles from the INVAL_VPN_HI request plus %0d",
+               edge_count, pass, kind, scope, SPACING, phase + 1);
+
+      finished = 0;
+      reference = -1;
+      command_seen = -1;
+      marker_first = 64'h7fff_ffff_ffff_ffff;
+      marker_last_hit = -1;
+      fork
+        begin
+          // Scope 1 ignores INVAL_VPN. It is written all the same, so that C keeps its distance from the HI request.
+          if (scope == INVALIDATE_CONTEXT) begin
+            reg_write(REG_INVAL_VPN_LO, marker_vpn[31:0]);
+            reg_write(REG_INVAL_VPN_HI, {27'h0, marker_vpn[36:32]});
+          end
+          invalidate(scope, CTX_A, marker_vpn, PAGE_4K);
+
+          // answer the walks of context B and wait for their outcome
+          foreach (vpns[j])
+            void'(u_walker.release_page(CTX_B, vpns[j], PAGE_4K, edge_count));
+          settled = 0;
+          for (int i = 0; i < SETTLE_LIMIT && !settled; i++) begin
+            wait_edges(1);
+            settled = 1;
+            foreach (vpns[j])
+              if (faulted ? answered[j] < 0 || edge_count < answered[j] + OUTCOME_WAIT : completed[j] < 0)
+                settled = 0;
+          end
+          finished = 1;
+        end
+
+        // The INVAL_CMD request follows the HI request by one register write, 32 cycles at this clock ratio.
+        begin
+          do
+            @(negedge core_clk);
+          while (!(csr_req && csr_addr == REG_INVAL_VPN_HI));
+          reference = edge_count + 1;
+          foreach (vpns[j])
+            send(slices[j], CTX_B, vas[j], accesses[j], reference + phase + SPACING * j, ids[j]);
+          do
+            @(negedge core_clk);
+          while (!(csr_req && csr_addr == REG_INVAL_CMD));
+          command_seen = edge_count + 1;
+          marker_first = command_seen + 1;
+          for (int i = 0; i < MARKER_REQUESTS; i++)
+            send(MARKER_SLICE, CTX_A, va_in(marker_vpn, PAGE_4K), ACCESS_READ, marker_first + i - 1);
+        end
+
+        // Watch the pins at the falling edge, so that each transfer belongs to edge_count + 1.
+        while (!finished) begin
+          @(negedge core_clk);
+          foreach (vpns[j]) begin
+            int s = slices[j];
+            if (sm_req_valid[s] && sm_req_ready[s] && sm_req_ctx[s] == CTX_B && sm_req_va[s] == vas[j]) begin
+              if (accepted[j] < 0) begin
+                accepted[j] = edge_count + 1;
+                warp_of[j] = sm_req_warp[s];
+              end else begin
+                retried[j] = edge_count + 1;
+              end
+            end
+            if (walk_req_valid && walk_req_ready && walk_req_ctx == CTX_B && walk_req_vpn == vpns[j] && taken[j] < 0)
+              taken[j] = edge_count + 1;
+            if (walk_rsp_valid && walk_rsp_ready && walk_rsp_ctx == CTX_B && walk_rsp_vpn == vpns[j]
+                && answered[j] < 0)
+              answered[j] = edge_count + 1;
+            if (warp_of[j] >= 0 && completed[j] < 0) begin
+              if (sm_wake[s][warp_of[j]]) begin
+                wakes[j]++;
+                if (first_wake[j] < 0)
+                  first_wake[j] = edge_count + 1;
+              end
+              if (pa_valid[s] && pa_ready[s] && pa_warp[s] == 6'(warp_of[j]))
+                completed[j] = edge_count + 1;
+            end
+          end
+
+          // Misses of the marker after B+3 wait for the sweep and are not counted.
+          if (pa_valid[MARKER_SLICE] && pa_ready[MARKER_SLICE]) begin
+            int w = pa_warp[MARKER_SLICE];
+            if (vpn_of(warps[MARKER_SLICE][w].va) == marker_vpn && warps[MARKER_SLICE][w].accepted >= marker_first
+                && warps[MARKER_SLICE][w].accepted < marker_first + 2 * MARKER_REQUESTS
+                && warps[MARKER_SLICE][w].accepted > marker_last_hit)
+              marker_last_hit = warps[MARKER_SLICE][w].accepted;
+          end
+        end
+      join
+
+      // find B from the last hit of the marker, which must come before its last request
+      broadcast = -1;
+      if (marker_last_hit >= 0 && marker_last_hit < marker_first + MARKER_REQUESTS - 1)
+        broadcast = marker_last_hit - 3;
+      else
+        fail($sformatf("inval_alloc: pass %0d found no broadcast edge (last marker hit at %0d, C at %0d)", pass,
+                       marker_last_hit, command_seen));
+
+      // every walk of context B completes as usual, wherever it was allocated
+      at_edge = "none";
+      offsets = "";
+      foreach (vpns[j]) begin
+        string place;
+        int walked;
+        int records;
+        place = $sformatf("request accepted at %s, walk taken at %s", command_text(accepted[j] - command_seen),
+                          from_broadcast(taken[j], broadcast));
+        offsets = {offsets, " ", command_text(accepted[j] - command_seen), ":", from_broadcast(taken[j], broadcast)};
+        if (broadcast >= 0 && taken[j] == broadcast + OFFER_DELAY)
+          at_edge = command_text(accepted[j] - command_seen);
+        walked = walks_for_page[page_key(CTX_B, vpns[j])] - walks_before[j];
+        if (accepted[j] < 0 || taken[j] < 0) begin
+          fail($sformatf("inval_alloc: pass %0d, no request or walk seen for VPN %h of context %h", pass, vpns[j],
+                         CTX_B));
+          continue;
+        end
+        if (faulted) begin
+          records = 0;
+          foreach (u_faults.records[r])
+            if (u_faults.records[r].ctx == CTX_B && u_faults.records[r].vpn == vpns[j]
+                && u_faults.records[r].slice == 3'(slices[j]) && u_faults.records[r].access == accesses[j])
+              records++;
+          if (walked != 1 || records != 1 || wakes[j] != 0)
+            fail($sformatf("inval_alloc: pass %0d, faulted walk of VPN %h of context %h at a scope %0d invalidation of context %h (%s, B at %s): %0d walks, %0d fault records, %0d wakes (first at %s), expected 1 walk, 1 record and no wake before a replay",
+                           pass, vpns[j], CTX_B, scope, CTX_A, place, command_text(broadcast - command_seen),
+                           walked, records, wakes[j], from_broadcast(first_wake[j], broadcast)));
+        end else if (walked != 1 || wakes[j] != 1 || completed[j] < 0 || retried[j] < 0
+                     || completed[j] - retried[j] > HIT_LIMIT) begin
+          fail($sformatf("inval_alloc: pass %0d, filled walk of VPN %h of context %h at a scope %0d invalidation of context %h (%s, B at %s): %0d walks, %0d wakes (first at %s), retry accepted at %s and its PA taken at %s, expected 1 walk, 1 wake and a hit",
+                         pass, vpns[j], CTX_B, scope, CTX_A, place, command_text(broadcast - command_seen), walked,
+                         wakes[j], from_broadcast(first_wake[j], broadcast), from_broadcast(retried[j], broadcast),
+                         from_broadcast(completed[j], broadcast)));
+        end
+      end
+      $display("[%0d] inval_alloc: pass %0d, B at %s, requests and walks at%s", edge_count, pass,
+               command_text(broadcast - command_seen), offsets);
+      $display("[%0d] inval_alloc: pass %0d, walk taken at %s (allocated at B) from the request accepted at %s",
+               edge_count, pass, offset_text(OFFER_DELAY), at_edge);
+      if (at_edge != "none")
+        edge_requests[faulted ? 0 : 1] = {edge_requests[faulted ? 0 : 1], " ", at_edge, " (pass ",
+                                          $sformatf("%0d", pass), ")"};
+
+      // Map the faulted pages and replay them. A walk sent again after a wrong wake can fault after the replay, so the
+      // handler keeps serving records until the warps are done.
+      if (faulted) begin
+        for (int r = u_faults.records.size() - 1; r >= 0; r--)
+          if (u_faults.records[r].ctx == CTX_B)
+            u_faults.records.delete(r);
+        foreach (vpns[j])
+          void'(map_random(CTX_B, vpns[j], PAGE_4K));
+        u_faults.request_replay(1, CTX_B);
+        fault_service = 1;
+      end
+      wait_quiet(1000, "inval_alloc after the walks of context B");
+      fault_service = 0;
+      u_faults.records.delete();
+      check_fault_sleep = sleep_checked;
+    end
+    $display("[%0d] inval_alloc: faults allocated at B from requests accepted at%s", edge_count,
+             edge_requests[0] == "" ? " no offset" : edge_requests[0]);
+    $display("[%0d] inval_alloc: fills allocated at B from requests accepted at%s", edge_count,
+             edge_requests[1] == "" ? " no offset" : edge_requests[1]);
+    progress("inval_alloc");
+  endtask
+
   // every register
   task automatic run_csr();
     logic [31:0] patterns [4];
@@ -4411,6 +4701,7 @@ module tlb_cluster_tb;
       "inval_scope3": run_inval_scope3();
       "inval_stream": run_inval_stream();
       "inval_edge": run_inval_edge();
+      "inval_alloc": run_inval_alloc();
       "csr": run_csr();
       "core_reset": run_core_reset();
       "reg_reset": run_reg_reset();
