@@ -40,8 +40,8 @@ function-slice:
 
 # sign-off's early run on the top's synthesized netlist, with the placed slice's views
 cluster-early-synth: slice-abstract-placed
-	$(MAKE) cluster-synth
-	$(SIGNOFF) run signoff/tlb_cluster.toml --early build/tlb_cluster/1_synth.v --out build/ci/cluster-early
+	$(MAKE) cluster-synth-eco
+	$(SIGNOFF) run signoff/tlb_cluster.toml --early build/tlb_cluster/1_synth_eco.v --out build/ci/cluster-early
 
 # landing checks: the function checks beside the flow, which runs the slice through placement
 ci-function: lock function-cluster function-slice fourstate mutant-proofs wake

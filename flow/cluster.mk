@@ -9,6 +9,13 @@ CLUSTER_RTL_FILES ?= $(shell python3 -c 'import json, sys; print(" ".join(json.l
 # The slice is read as its Liberty cell, so its own RTL (the slice, its units and its SRAM wrappers) stays out of
 # the top's synthesis.
 CLUSTER_SYNTH_FILES := $(filter-out rtl/tlb_slice.sv rtl/slice_%.sv rtl/sram_%.sv,$(CLUSTER_RTL_FILES))
+
+# The layout is built from the RTL of commit CLUSTER_BASE_COMMIT, which git writes into the build folder, and the
+# functional ECO of stage 5_7 brings it to the RTL of the tree. The files keep their names in the stamps, so a
+# base whose content is unchanged is not built again.
+CLUSTER_BASE_COMMIT := 8149e65
+CLUSTER_BASE_RTL := $(CLUSTER_BUILD)/rtl-$(CLUSTER_BASE_COMMIT)
+CLUSTER_BASE_FILES := $(addprefix $(CLUSTER_BASE_RTL)/,$(CLUSTER_SYNTH_FILES))
 CLUSTER_SDC := constraints/tlb_cluster.func.sdc
 
 # slice abstract
@@ -21,9 +28,11 @@ CLUSTER_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 # The platform's flow runs alone. Under a parallel make its synthesis recipe, which has two targets, ran twice at
 # once, and the two runs' memory reports in one file broke its JSON.
-CLUSTER_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(CLUSTER_CONFIG)) \
-  WORK_HOME=$(abspath $(CLUSTER_BUILD)/orfs) NUM_CORES=$(CLUSTER_THREADS) DONT_USE_CELLS='$(CLUSTER_DONT_USE)' \
-  SLICE_VIEWS=$(abspath $(SLICE_VIEWS)) VERILOG_FILES='$(abspath $(CLUSTER_SYNTH_FILES))'
+# A call gives the work folder and the RTL files.
+cluster_orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(CLUSTER_CONFIG)) \
+  WORK_HOME=$(abspath $(1)) NUM_CORES=$(CLUSTER_THREADS) DONT_USE_CELLS='$(CLUSTER_DONT_USE)' \
+  SLICE_VIEWS=$(abspath $(SLICE_VIEWS)) VERILOG_FILES='$(abspath $(2))'
+CLUSTER_ORFS = $(call cluster_orfs,$(CLUSTER_BUILD)/orfs,$(CLUSTER_BASE_FILES))
 CLUSTER_ORFS_RESULTS := $(CLUSTER_BUILD)/orfs/results/asap7/tlb_cluster/base
 
 # Run an own stage with its log, stopping on the tool's exit status. A third argument sets the threads.
@@ -43,7 +52,8 @@ $(CLUSTER_BUILD)/stamps/$(1).sha: cluster-always
 endef
 
 CLUSTER_TCL_COMMON := flow/load.tcl flow/tlb_cluster/open.tcl flow/tlb_cluster/wire_rc.tcl $(CLUSTER_SDC) $(CLUSTER_SLICE_VIEWS)
-$(eval $(call cluster_stamp,synth,$(CLUSTER_SYNTH_FILES) $(CLUSTER_CONFIG) $(CLUSTER_SDC) $(CLUSTER_SLICE_VIEWS),$(CLUSTER_SYNTH_FILES) $(CLUSTER_DONT_USE)))
+$(eval $(call cluster_stamp,synth,$(CLUSTER_BASE_FILES) $(CLUSTER_CONFIG) $(CLUSTER_SDC) $(CLUSTER_SLICE_VIEWS),$(CLUSTER_SYNTH_FILES) $(CLUSTER_DONT_USE)))
+$(eval $(call cluster_stamp,synth_eco,$(CLUSTER_SYNTH_FILES) $(CLUSTER_CONFIG) $(CLUSTER_SDC) $(CLUSTER_SLICE_VIEWS),$(CLUSTER_SYNTH_FILES) $(CLUSTER_DONT_USE)))
 $(eval $(call cluster_stamp,floorplan,$(CLUSTER_TCL_COMMON) flow/tlb_cluster/floorplan.tcl flow/tlb_cluster/pins.tcl))
 $(eval $(call cluster_stamp,scan,$(CLUSTER_TCL_COMMON) flow/scan_swap.tcl flow/tlb_cluster/scan.tcl))
 $(eval $(call cluster_stamp,pdn,$(CLUSTER_TCL_COMMON) flow/tlb_cluster/pdn.tcl))
@@ -51,6 +61,15 @@ $(eval $(call cluster_stamp,global_place,$(CLUSTER_TCL_COMMON) flow/tlb_cluster/
 $(eval $(call cluster_stamp,stitch,$(CLUSTER_TCL_COMMON) flow/tlb_cluster/stitch.tcl))
 $(eval $(call cluster_stamp,repair,$(CLUSTER_TCL_COMMON) flow/tlb_cluster/repair.tcl))
 $(eval $(call cluster_stamp,place,$(CLUSTER_TCL_COMMON) flow/tlb_cluster/place_detail.tcl flow/tlb_cluster/report.tcl))
+
+# base RTL
+$(CLUSTER_BASE_RTL)/.extracted:
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	git archive $(CLUSTER_BASE_COMMIT) rtl | tar -x -C $(@D)
+	touch $@
+
+$(CLUSTER_BUILD)/stamps/synth.sha: $(CLUSTER_BASE_RTL)/.extracted
 
 # synthesis, the slice as a black box
 $(CLUSTER_BUILD)/1_synth.odb: $(CLUSTER_BUILD)/stamps/synth.sha
@@ -60,6 +79,14 @@ $(CLUSTER_BUILD)/1_synth.odb: $(CLUSTER_BUILD)/stamps/synth.sha
 	cp $(CLUSTER_ORFS_RESULTS)/1_2_yosys.v $(CLUSTER_BUILD)/1_synth.v
 	mkdir -p $(CLUSTER_BUILD)/reports
 	cp $(CLUSTER_BUILD)/orfs/reports/asap7/tlb_cluster/base/synth_stat.txt $(CLUSTER_BUILD)/reports/1_synth_stat.txt
+
+# synthesis of the tree's RTL, which the functional ECO is proved against
+$(CLUSTER_BUILD)/1_synth_eco.v: $(CLUSTER_BUILD)/stamps/synth_eco.sha
+	$(call cluster_orfs,$(CLUSTER_BUILD)/orfs_eco,$(CLUSTER_SYNTH_FILES)) clean_synth
+	$(call cluster_orfs,$(CLUSTER_BUILD)/orfs_eco,$(CLUSTER_SYNTH_FILES)) synth
+	cp $(CLUSTER_BUILD)/orfs_eco/results/asap7/tlb_cluster/base/1_2_yosys.v $@
+	mkdir -p $(CLUSTER_BUILD)/reports
+	cp $(CLUSTER_BUILD)/orfs_eco/reports/asap7/tlb_cluster/base/synth_stat.txt $(CLUSTER_BUILD)/reports/1_synth_eco_stat.txt
 
 # floorplan, scan swap and power grid
 $(CLUSTER_BUILD)/2_1_floorplan.odb: $(CLUSTER_BUILD)/1_synth.odb $(CLUSTER_BUILD)/stamps/floorplan.sha
@@ -104,6 +131,8 @@ $(eval $(call cluster_stamp,slew,$(CLUSTER_TCL_BACKEND) flow/tlb_cluster/eco_sle
   flow/tlb_cluster/extract.tcl))
 $(eval $(call cluster_stamp,vt,$(CLUSTER_TCL_BACKEND) flow/tlb_cluster/eco_vt.tcl flow/tlb_cluster/eco_procs.tcl \
   flow/vt_swap.tcl flow/tlb_cluster/extract.tcl))
+$(eval $(call cluster_stamp,func_eco,$(CLUSTER_TCL_BACKEND) flow/tlb_cluster/func_eco.tcl flow/tlb_cluster/eco_procs.tcl \
+  flow/tlb_cluster/route_repair.tcl $(CLUSTER_SYNTH_FILES),$(CLUSTER_BASE_COMMIT)))
 $(eval $(call cluster_stamp,final,$(CLUSTER_TCL_BACKEND) flow/tlb_cluster/final.tcl flow/tlb_cluster/extract.tcl \
   flow/tlb_cluster/final_report.tcl flow/tlb_cluster/clock_report.tcl))
 
@@ -153,8 +182,14 @@ $(CLUSTER_BUILD)/5_6_vt.odb: $(CLUSTER_BUILD)/5_5_slew.odb $(CLUSTER_BUILD)/stam
 	export CLUSTER_EXTRACT_STAGE=5_5_slew; $(call cluster_run,flow/tlb_cluster/extract.tcl,5_5_extract)
 	$(call cluster_run,flow/tlb_cluster/eco_vt.tcl,5_6_vt)
 
+# functional ECO from the base's RTL to the tree's, routed on the detailed route's threads
+# The stamp takes the tree's RTL, so that any change to it runs the stage again, and a change that the script does
+# not cover then fails sign-off's equivalence.
+$(CLUSTER_BUILD)/5_7_func.odb: $(CLUSTER_BUILD)/5_6_vt.odb $(CLUSTER_BUILD)/stamps/func_eco.sha
+	$(call cluster_run,flow/tlb_cluster/func_eco.tcl,5_7_func,$(CLUSTER_ROUTE_THREADS))
+
 # fill, netlist, parasitics and reports
-$(CLUSTER_BUILD)/6_final.odb: $(CLUSTER_BUILD)/5_6_vt.odb $(CLUSTER_BUILD)/stamps/final.sha
+$(CLUSTER_BUILD)/6_final.odb: $(CLUSTER_BUILD)/5_7_func.odb $(CLUSTER_BUILD)/stamps/final.sha
 	$(call cluster_run,flow/tlb_cluster/final.tcl,6_final)
 	export CLUSTER_EXTRACT_STAGE=6_final; $(call cluster_run,flow/tlb_cluster/extract.tcl,6_extract)
 	$(call cluster_run,flow/tlb_cluster/final_report.tcl,6_report)
@@ -196,7 +231,7 @@ cluster-scan-check:
 	SCAN_DB=$(CLUSTER_SCAN_ODB) openroad -no_init -threads $(CLUSTER_THREADS) -exit scripts/check_cluster_scan.tcl
 
 # Sign-off of the routed top. drc takes most of the time, so cluster-signoff-nodrc runs the rest first.
-CLUSTER_SIGNOFF_FILES := $(CLUSTER_BUILD)/1_synth.v $(CLUSTER_BUILD)/6_final.odb $(CLUSTER_BUILD)/6_final.gds $(CLUSTER_POWER_SOURCES)
+CLUSTER_SIGNOFF_FILES := $(CLUSTER_BUILD)/1_synth_eco.v $(CLUSTER_BUILD)/6_final.odb $(CLUSTER_BUILD)/6_final.gds $(CLUSTER_POWER_SOURCES)
 CLUSTER_SIGNOFF_TOML ?= signoff/tlb_cluster.toml
 .PHONY: cluster-signoff cluster-signoff-nodrc
 cluster-signoff-nodrc: $(CLUSTER_SIGNOFF_FILES)
@@ -206,7 +241,8 @@ cluster-signoff: $(CLUSTER_SIGNOFF_FILES)
 	signoff run $(CLUSTER_SIGNOFF_TOML) -j 8 --out build/signoff-top
 
 .PHONY: cluster-synth cluster-floorplan cluster-place cluster-sources cluster-check cluster-early cluster-ci
-.PHONY: cluster-cts cluster-grt cluster-route cluster-swap cluster-eco cluster-slew cluster-vt cluster-final cluster-gds cluster-picture
+.PHONY: cluster-cts cluster-grt cluster-route cluster-swap cluster-eco cluster-slew cluster-vt cluster-func-eco
+.PHONY: cluster-synth-eco cluster-final cluster-gds cluster-picture
 cluster-cts: $(CLUSTER_BUILD)/4_cts.odb
 cluster-grt: $(CLUSTER_BUILD)/5_1_grt.odb
 cluster-route: $(CLUSTER_BUILD)/5_2_route.odb
@@ -214,6 +250,8 @@ cluster-swap: $(CLUSTER_BUILD)/5_3_swap.odb
 cluster-eco: $(CLUSTER_BUILD)/5_4_eco.odb
 cluster-slew: $(CLUSTER_BUILD)/5_5_slew.odb
 cluster-vt: $(CLUSTER_BUILD)/5_6_vt.odb
+cluster-func-eco: $(CLUSTER_BUILD)/5_7_func.odb
+cluster-synth-eco: $(CLUSTER_BUILD)/1_synth_eco.v
 cluster-final: $(CLUSTER_BUILD)/6_final.odb
 cluster-gds: $(CLUSTER_BUILD)/6_final.gds
 cluster-picture: doc/images/cluster_routed.png

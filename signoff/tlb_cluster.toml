@@ -4,8 +4,10 @@ include = ["signoff/tlb_cluster.limits.toml", "flow/tlb_cluster/power_sources.to
 design = "designs/tlb_cluster.json"
 patience = 4
 
+# The layout is built from the RTL of the commit that flow/cluster.mk names and brought to the tree's RTL by a
+# functional ECO, so the netlist is proved against the synthesis of the tree's RTL.
 [files]
-synth = "build/tlb_cluster/1_synth.v"
+synth = "build/tlb_cluster/1_synth_eco.v"
 odb = "build/tlb_cluster/6_final.odb"
 gds = "build/tlb_cluster/6_final.gds"
 
@@ -67,3 +69,9 @@ scheme = "qualified"
 from = ["u_csr_core.read_data"]
 to = ["u_csr_reg.csr_rdata"]
 reason = "held by the core side while its acknowledge stands, and taken when the synchronized acknowledge rises. A core_clk reset can cut the acknowledge short, and with core_rst_n low for at least 10 ns (*Interface*, section Clocks, resets and test) the core side rewrites the data only after the register side has taken it"
+
+# the functional ECO on the routed base, before fill
+[frozen]
+start = "build/tlb_cluster/5_6_vt.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "the functional ECO adds an inverter and a NOR2 gate at the D pin of each of the walk queue's 16 stale flops and routes the top again from its guides, and leaves every port, pin, start cell and the clock tree as built"

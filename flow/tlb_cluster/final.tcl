@@ -1,6 +1,6 @@
 # Cluster top fill, netlist and extraction
 
-set input 5_6_vt
+set input 5_7_func
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] open.tcl]
 source [file join [file dirname [info script]] backend.tcl]
