@@ -212,7 +212,9 @@ $(CLUSTER_BUILD)/klayout.lyt: $(CLUSTER_PLATFORM)/KLayout/asap7.lyt
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ --lef-files $(CLUSTER_LEFS) \
 	  --reference-dir $(CLUSTER_BUILD)
 
-$(CLUSTER_BUILD)/6_final.gds: $(CLUSTER_BUILD)/6_final.def $(CLUSTER_BUILD)/klayout.lyt $(CLUSTER_SLICE_GDS)
+# The database is named beside the DEF, which has no recipe of its own, so that a new database streams again.
+$(CLUSTER_BUILD)/6_final.gds: $(CLUSTER_BUILD)/6_final.odb $(CLUSTER_BUILD)/6_final.def $(CLUSTER_BUILD)/klayout.lyt \
+    $(CLUSTER_SLICE_GDS)
 	GDS_ALLOW_EMPTY='$(CLUSTER_GDS_ALLOW_EMPTY)' bash -o pipefail -c 'klayout -zz -rd design_name=tlb_cluster \
 	  -rd in_def=$(CLUSTER_BUILD)/6_final.def -rd in_files="$(CLUSTER_CELL_GDS) $(CLUSTER_SLICE_GDS)" -rd seal_file="" \
 	  -rd out_file=$@ -rd tech_file=$(CLUSTER_BUILD)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py \

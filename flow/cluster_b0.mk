@@ -83,7 +83,8 @@ $(CLUSTER_B0_BUILD)/klayout.lyt: $(CLUSTER_PLATFORM)/KLayout/asap7.lyt
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ --lef-files $(CLUSTER_B0_LEFS) \
 	  --reference-dir $(CLUSTER_B0_BUILD)
 
-$(CLUSTER_B0_BUILD)/6_final.gds: $(CLUSTER_B0_BUILD)/6_final.def $(CLUSTER_B0_BUILD)/klayout.lyt $(CLUSTER_B0_SLICE_GDS)
+$(CLUSTER_B0_BUILD)/6_final.gds: $(CLUSTER_B0_BUILD)/6_final.odb $(CLUSTER_B0_BUILD)/6_final.def \
+    $(CLUSTER_B0_BUILD)/klayout.lyt $(CLUSTER_B0_SLICE_GDS)
 	GDS_ALLOW_EMPTY='$(CLUSTER_GDS_ALLOW_EMPTY)' bash -o pipefail -c 'klayout -zz -rd design_name=tlb_cluster \
 	  -rd in_def=$(CLUSTER_B0_BUILD)/6_final.def -rd in_files="$(CLUSTER_CELL_GDS) $(CLUSTER_B0_SLICE_GDS)" \
 	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(CLUSTER_B0_BUILD)/klayout.lyt -rd layer_map="" \

@@ -96,3 +96,39 @@ and an uncovered L2 hit broadcast one cycle before the invalidation. With the ph
 28.3 to 31.6 s together (26.8 to 29.0 s before). ``signoff run signoff/tlb_cluster.toml --only
 lock,design,bench,coverage,mutants`` passes: 100% lines, 99.63% branches, 30 of 30 mutants and 19 of 20 in control
 logic (the known ``req1_valid`` survivor).
+
+Walks allocated at the broadcast edge
+-------------------------------------
+
+A freed walk-queue entry keeps its issued bit and its last walk's page until it is allocated again. The stale
+update, ``(stale & ~allocate) | (issued & covered & inval_taken)``, masked only the old mark, so a walk allocated in
+the cycle in which an invalidation was taken was marked stale whenever that invalidation covered the entry's previous
+walk. Such a walk is offered to the walker only after the broadcast, and the invalidation need not cover it: an
+uncovered fault was broadcast as a wake and recorded nothing, and an uncovered fill installed nothing and was walked
+again. The update is now ``(stale | (issued & covered & inval_taken)) & ~allocate`` (commit 035266d).
+
+``+test=inval_alloc`` (also a step of ``+test=inval_stream``) first holds a walk of context A in every entry, all in
+one 2 MiB region, and answers them. Sixteen requests of context B for unmapped pages in regions of their own are then
+accepted 4 cycles apart over the 64 cycles around the edge C that first samples the ``INVAL_CMD`` request, in four
+passes one cycle apart, while a scope 2 or scope 1 invalidation of context A runs. The walks are held until
+``INVAL_DONE``. In passes 0 to 3 they fault, and every one must give one walk and one fault record with no wake; in
+passes 4 to 7 the pages are mapped first, and every one must give one walk, one wake and a hit. B is found from the
+pins as in ``+test=inval_edge``. Each invalidation carries 16 walks, not one, because a single-walk sweep of 64
+offsets for both kinds would add about 20 s to the bench. On the previous walk queue (build of the bench against a
+copy of the RTL of commit 2702f50), seed 1:
+
+.. code-block:: text
+
+   ERROR inval_alloc: pass 2, faulted walk of VPN 0094ee03de of context 5c at a scope 2 invalidation of context 21 (request accepted at C-5, walk taken at B+2, B at C+6): 1 walks, 0 fault records, 1 wakes (first at B+340), expected 1 walk, 1 record and no wake before a replay
+   ERROR inval_alloc: pass 6, filled walk of VPN 0094ee8ade of context 5c at a scope 1 invalidation of context 21 (request accepted at C-5, walk taken at B+2, B at C+6): 2 walks, 2 wakes (first at B+316), retry accepted at B+347 and its PA taken at B+351, expected 1 walk, 1 wake and a hit
+
+``+test=inval_stream`` and ``+test=inval_alloc`` each fail with 3 errors there, and the other 11 runs pass. On the
+mended RTL ``signoff run signoff/tlb_cluster.toml --only design,bench`` passes all 12 runs (28.8 s together, 27.4 s
+before the step), ``+test=inval_alloc`` passes at seeds 1, 2, 3, 5 and 7 and ``+test=inval_stream`` at seeds 1 to 4.
+A probe bound into the bench outside the repository confirmed at seeds 1 to 6 that the walk taken at B+2 was the
+one allocated at B. Coverage passes (100% lines, 99.63% branches) and mutants are 30 of 30 and 19 of 20 in control
+logic (the known ``req1_valid`` survivor).
+
+Within one run B lies at a fixed distance from C (6 or 7 cycles at the seeds tried), so each kind meets the edge in
+one pass, under one scope, which the seed decides. The responses are held until ``INVAL_DONE``, so an uncovered
+response near B or during the sweep is not aimed at in this step.
