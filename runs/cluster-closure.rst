@@ -546,3 +546,61 @@ passes (9.94 to 10.37 um), and ``make cluster-scan-sim`` shifts through all 36 c
 +21.0 ps at SS in the top (+34.9 ps out of the slices, +27.9 ps into them) and hold +9.8 ps at FF inside the
 slices. ``signoff run signoff/tlb_cluster.toml --only gatesim`` on this build, with the bench of commit 961e7df
 (``+test=inval_edge`` inside ``+test=inval_stream``), passes 24 of 24 runs on the synthesized and the final netlist.
+
+Functional ECO of the walk queue's stale mark
+---------------------------------------------
+
+The walk queue of commit 035266d clears an entry's stale mark when a walk is allocated to it, also in the cycle of
+an invalidation (``runs/invalidation-rules.rst``, section Walks allocated at the broadcast edge). The top was not
+laid out again. ``make`` builds the base from the RTL of commit 8149e65, which git writes into the build folder,
+and stage 5_7 (``flow/tlb_cluster/func_eco.tcl``) applies the change to the routed base before fill. The base
+stages' stamps did not change, so ``make cluster-gds`` ran only the new stage and final on the signed-off build.
+
+Each of the 16 stale flops (``SDFHx1``, D in true polarity) keeps its next-state logic, and its D pin now takes that
+value AND NOT ``allocate[i]``: an ``INVx1`` on the old D net and a ``NOR2x1`` (both SLVT) with the entry's clock-gate
+enable, which the RTL drives with ``allocate[i]`` (entries 9 and 11 through the enable's hold buffer). Only the 32
+new cells were legalized (largest move 1.2 um), and no start cell moved. On the base's parasitics with estimates for
+the new nets, the worst setup slack through the new cells was +73.2 ps at SS and hold +41.4 ps at FF, and the top's
+figures did not move (setup +21.0 ps, hold +22.7 ps at FF). Before routing, ``signoff --only equiv,rtl`` on the
+unrouted database passed against the synthesis of the tree's RTL (``1_synth_eco.v``) and against the RTL, and on the
+base failed both at exactly the 16 stale registers:
+
+.. code-block:: text
+
+   FAIL  equiv        5 of 6 items passed, 44 s
+           fail registers: 16 of 4250 registers' next states differ from the synthesised netlist: u_walk_queue.stale[0], ...
+   FAIL  rtl          5 of 6 items passed, 52 s
+
+The stage then routed the whole top again from its guides, as the other ECO stages do (64 nets changed): 77 minutes
+on 12 threads to no marker (16,433, 2,920, 2,523, 137, 85, 56, 6, 1, 1, 0). The final report gives setup +25.2 ps at
+SS (crossbar requests +35.7 ps, grants +50.4 ps) and hold +22.6 ps at FF. The clock report spreads the band's flops
+over 109.7 ps at SS and 65.2 ps at FF. The final database has 54,944 cells, 18.1% SLVT (``make targets-top``, 9,938
+cells), ``make targets-channels`` passes (9.94 to 10.37 um), ``make cluster-scan-sim`` shifts through all 36 chains
+(SCAN PASS, 158 s), and ``make cluster-picture`` redrew ``doc/images/cluster_routed.png``. A first ``make
+cluster-gds`` did not stream the GDS again, because its rule named only the DEF, which has no recipe of its own;
+the rule now names the database too.
+
+``signoff run signoff/tlb_cluster.toml -j 8 --record --out build/signoff-top`` took 71 minutes and passed 29 checks
+but failed ``levels``: the slice's sign-off report listed ``rtl/cluster_walk_queue.sv`` among its inputs, which had
+changed since. The slice's layout and RTL did not change, and its sign-off was run again on the current tree.
+
+.. code-block:: text
+
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail tlb_slice: build/signoff-slice/report.json says PASS, but changed since: rtl/cluster_walk_queue.sv
+   SIGNOFF FAIL tlb_cluster (not signed off): 29 passed; failed: levels; not applicable: antenna, rebuilt, faults, record
+
+================================ ==================================================================
+Figure (sign-off, first run)     Value
+================================ ==================================================================
+Setup at SS, func                +26.7 ps, ``u_walk_queue/response_vpn[33]`` to ``u_broadcast/bcast_l2_write[3]``
+Hold at SS / TT / FF             +53.0 / +35.4 / +22.8 ps (both modes; FF: ``u_slice0/miss_vpn[7]`` into
+                                 ``u_bank_arbiter0``)
+Worst data transition            113.8 ps at SS (``u_walk_queue/_6696_/A``), 0 pins over 120 ps in any corner or mode
+Clock slew at TT                 31.3 ps, 0 of 4,250 pins over 60 ps
+Port skew of core_clk, func      21.1 ps at SS, 14.1 at TT, 11.3 at FF (at most 62.5)
+Static IR drop                   1.37% VDD, 1.36% VSS (at most 2.25%)
+Power at TT                      424.0 mW
+Frozen against 5_6_vt            32 cells added, none removed, resized or moved; ports, pins, outline, clock tree kept
+Cell area, synthesis cells       7,144.7 um2, 18,648
+================================ ==================================================================

@@ -384,3 +384,12 @@ B0 sign-off, flat timing of the B0 netlists and ``make b0-scan-sim``. The next r
 routed database, by taking off the wires of the nets with a pin in the marked area and routing again from their
 guides, which ``signoff help closing`` (ASAP7 at 20,000 cells and more) gives for an ECO route that stalls, as a
 step of the ECO stage before it gives up.
+
+A trial of that repair ran on ``eco_b0_markers.odb`` outside the flow, on 3 threads beside the A0 top's functional
+ECO route. The wires of the 246 nets that the markers name or that reach a cell within 1 um of them were taken off,
+and ``detailed_route`` (20 passes at most) routed them among the standing wires. Its first pass went over the whole
+top and ended with 2,282 markers, and its second stood at 1,219 at 90% when the trial was stopped after 75 minutes
+to free memory for a sign-off run. This is the same failure as the incremental route that this top's ECO stage once
+tried (1,829 markers), so the repair of ``flow/tlb_cluster/route_repair.tcl`` (``route_and_repair``), which the B0
+ECO's routed passes now call, is not expected to clear such a spot. It runs only after the route from the guides
+has left markers.
