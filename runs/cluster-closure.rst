@@ -604,3 +604,24 @@ Power at TT                      424.0 mW
 Frozen against 5_6_vt            32 cells added, none removed, resized or moved; ports, pins, outline, clock tree kept
 Cell area, synthesis cells       7,144.7 um2, 18,648
 ================================ ==================================================================
+
+``signoff run signoff/tlb_slice.toml -j 6 --record`` on the current tree ended ``SIGNOFF PASS`` (28 checks, setup
++10.3 ps, hold +9.8 ps, as before), and so did ``signoff run signoff/tlb_slice_b0.toml -j 4 --record`` (29 checks,
+setup +5.4 ps, hold +4.7 ps, 95 cells changed), whose report the B0 top's check of its levels reads.
+
+The top's sign-off was then run again on the same build (``signoff run signoff/tlb_cluster.toml -j 8 --record --out
+build/signoff-top`` at commit 04d28ff, 78 minutes). It ended ``SIGNOFF PASS`` with the figures of the first run
+above (power 424.1 mW, IR 1.37% and 1.36%):
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 215 s
+   PASS  slack        39 of 39 items passed, 2834 s
+   PASS  drc          3 of 3 items passed, 3723 s
+   PASS  ir           2 of 2 items passed, 3922 s
+   SIGNOFF PASS tlb_cluster: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+``make targets-ir`` passes with the slice's drop (1.87% VDD, 1.90% VSS, at most 3%), and ``make handoff-a0`` copied
+the 18 A0 files again.
+``make flat-timing`` passes in both modes at SS and FF: setup +24.4 ps at SS into the slices (+25.2 ps in the top,
++32.8 ps out of the slices) and hold +9.8 ps at FF inside the slices.

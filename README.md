@@ -6,16 +6,17 @@ hardened slice (`tlb_slice`, placed eight times as `u_slice0` to `u_slice7`) wit
 band south of the slices joins them with a crossbar for misses, broadcasts fills, faults, invalidations and replays
 to every slice in one order, and talks to the page walker, the fault handler and a register port. The design is
 built on ASAP7 at 800 MHz with 64 SRAMs. The slice is routed at its fixed outline and signed off (SIGNOFF PASS,
-rebuilt from an empty build folder on inputs unchanged since commit 98b4bd5). The top was laid out again from the RTL of commit
+rebuilt from an empty build folder on inputs unchanged since commit 98b4bd5). The top is laid out from the RTL of commit
 8149e65, in which `INVAL_CMD` scope 3 is broadcast as scope 0 and a walk in flight is marked stale only by an
-invalidation that covers it, and signed off (SIGNOFF PASS, setup +22.4 ps at SS, hold +22.9 ps at FF). In B0 the
-slice meets its own B0 check (the tag SRAM's clock pin at 62.2 ps) and is signed off (SIGNOFF PASS); the B0 top's
-ECO route on the new A0 top ended with 21 markers, so the B0 top is not signed off.
+invalidation that covers it, and a functional ECO brings it to the current RTL, in which a walk allocated at an
+invalidation starts with a clear stale mark. The top is signed off on that build (SIGNOFF PASS, setup +26.7 ps at
+SS, hold +22.8 ps at FF). In B0 the slice meets its own B0 check (the tag SRAM's clock pin at 62.2 ps) and is signed
+off (SIGNOFF PASS). The B0 top is not built on this A0 top, so it is not signed off.
 
 ![Routed cluster](doc/images/cluster_routed.png)
 
-The top as built by `make cluster-gds` from the RTL of commit 8149e65 (flow of a14fd8c, on the routed slice's views
-of the same build folder), drawn by
+The top as built by `make cluster-gds` from the RTL of commit 8149e65 with the functional ECO of commit bb08651 (on the
+routed slice's views of the same build folder), drawn by
 `make cluster-picture` from the final DEF without fill and taps. The eight slices stand in a row
 under the SM pins. The bank arbiters sit below their slices, the collector and broadcast at the centre of the band,
 and the walk queue, fault buffer and register port at the east end. Grey cells are repair, hold and port buffers.
@@ -37,13 +38,13 @@ figure on a path through them is an estimate. The flow's own gates at each stage
 | Item | Target | Measured | Run | Commit |
 |---|---|---|---|---|
 | Slice sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass, 6 not applicable, the outline's goals among them | `signoff run signoff/tlb_slice.toml -j 3 --record` | slice rebuilt on 98b4bd5's inputs, run at 621d409 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass, 6 not applicable (the lock, compared on its own, passes) | `signoff run signoff/tlb_cluster.toml -j 8 --record` | top of 8149e65's RTL, run at 04fcc79 |
-| Setup at SS, both modes | WNS >= 0 | slice +10.3 ps at sign-off; top +22.4 ps at sign-off (`u_walk_queue/response_vpn[33]` to `u_broadcast`) | sign-off's slack check | slice 98b4bd5's inputs, top of 8149e65's RTL |
-| Hold at SS and FF, both modes | WNS >= 0 | slice +9.8 ps at sign-off; top +52.7 ps at SS, +22.9 ps at FF at sign-off | sign-off's slack check | as above |
-| Flat timing across the slices | setup and hold >= 0 at SS and FF, both modes | passes: func at SS +21.0 ps (in the top; +34.9 ps out of the slices, +27.9 ps into them), hold +9.8 ps at FF inside the slices; func FF, shift SS and FF pass | `make flat-timing` | top of 8149e65's RTL |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS: 30 checks pass, 4 not applicable, the lock and the functional ECO's frozen table among the passes | `signoff run signoff/tlb_cluster.toml -j 8 --record` | top of 8149e65's RTL with the functional ECO of bb08651, run at 04d28ff |
+| Setup at SS, both modes | WNS >= 0 | slice +10.3 ps at sign-off; top +26.7 ps at sign-off (`u_walk_queue/response_vpn[33]` to `u_broadcast`) | sign-off's slack check | slice 98b4bd5's inputs, top of 8149e65's RTL with the functional ECO |
+| Hold at SS and FF, both modes | WNS >= 0 | slice +9.8 ps at sign-off; top +53.0 ps at SS, +22.8 ps at FF at sign-off | sign-off's slack check | as above |
+| Flat timing across the slices | setup and hold >= 0 at SS and FF, both modes | passes: func at SS +24.4 ps (into the slices; +25.2 ps in the top, +32.8 ps out of the slices), hold +9.8 ps at FF inside the slices; func FF, shift SS and FF pass | `make flat-timing` | top of 8149e65's RTL with the functional ECO, run at 04d28ff |
 | Setup uncertainty | 38 ps | 38 ps in every SDC | constraints/ | |
 | Hold uncertainty | 5 ps (B0: 10 ps) | 5 ps in every SDC | constraints/ | |
-| Max transition | 120 ps (B0: 90 ps data, 70 ps clock) | slice: none over 120 ps at sign-off; top: none over 120 ps at sign-off (worst 113.1 ps at SS); B0 slice: no data pin over 90 ps and no clock pin over 70 ps (tag SRAM clock 62.2 ps, worst clock pin 64.9 ps); B0 top: 11 data pins over 90 ps at SS at sign-off (18 in the project's check, worst 95.0 ps), no clock pin over 70 ps | sign-off's electrical check, `make slice-b0-check`, `make cluster-b0-check` | slice 98b4bd5's inputs, top of 8149e65's RTL (B0 slice: 36d8775; B0 top: a14fd8c's flow on the RTL before the invalidation fixes, checked at 6409e91) |
+| Max transition | 120 ps (B0: 90 ps data, 70 ps clock) | slice: none over 120 ps at sign-off; top: none over 120 ps at sign-off (worst 113.8 ps at SS); B0 slice: no data pin over 90 ps and no clock pin over 70 ps (tag SRAM clock 62.2 ps, worst clock pin 64.9 ps); B0 top: 11 data pins over 90 ps at SS at sign-off (18 in the project's check, worst 95.0 ps), no clock pin over 70 ps | sign-off's electrical check, `make slice-b0-check`, `make cluster-b0-check` | slice 98b4bd5's inputs, top of 8149e65's RTL with the functional ECO (B0 slice: 36d8775; B0 top: a14fd8c's flow on the RTL before the invalidation fixes, checked at 6409e91) |
 | B0 sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS with the tag SRAM clock net on M5 and M6 (setup +5.4 ps, hold +4.7 ps with 10 ps uncertainty, 95 cells changed, 29 checks pass); top (RTL before the invalidation fixes): SIGNOFF OPEN, every check passes but the data transition (11 pins over 90 ps at SS, none at TT or FF), setup +20.0 ps, hold +14.7 ps at FF, 1,535 of 54,205 cells changed (goal at most 1,626), equivalent to the A0 netlist | `signoff run signoff/tlb_slice_b0.toml -j 3 --record`, `signoff run signoff/tlb_cluster_b0.toml -j 8 --record` | slice 36d8775, top built with a14fd8c's flow and signed off at 6409e91 |
 | B0 flat timing | setup and hold >= 0 at SS and FF, both modes, 10 ps hold uncertainty | passes: setup +14.8 ps at SS out of the slices, hold +4.9 ps at FF inside the slices | `make flat-timing-b0` | B0 top of a14fd8c's flow, run at e2b6be7 |
 | Port budgets | SM request 550 ps, wake 500 ps, PA 625 ps, walker and fault 450 ps, register port 2 ns | as given, in the top's SDC | constraints/ | |
@@ -51,19 +52,19 @@ figure on a path through them is an estimate. The flow's own gates at each stage
 | Fill broadcast to wake | at most 4 cycles | 4 (3 for warps waiting in the table, 4 for misses that meet the fill in flight), over all 11 bench runs; walker response to wake 5 | `make wake`; bench | 1bd2b19 |
 | Lookups per cycle | at least 7.9 | 8.000 | bench, `+test=workload` | 1bd2b19 |
 | Slice utilization | 54%, outline fixed at RTL freeze | 54.33% routed at the 102.384 x 180.36 um core, die 106.704 x 184.68 um | `make targets-slice`, sign-off's goals | slice 98b4bd5's inputs |
-| Channels between slices | at most 12 um | 9.94 to 10.37 um, routed | `make targets-channels` | top of 8149e65's RTL |
-| SLVT share | at most 25% per level | slice 8.4% (3,189 of 38,121 cells), routed; top 18.0% (9,906 of 54,912 cells), routed | `make targets-slice`, `make targets-top` | slice 98b4bd5's inputs, top of 8149e65's RTL |
+| Channels between slices | at most 12 um | 9.94 to 10.37 um, routed | `make targets-channels` | top of 8149e65's RTL with the functional ECO |
+| SLVT share | at most 25% per level | slice 8.4% (3,189 of 38,121 cells), routed; top 18.1% (9,938 of 54,944 cells), routed | `make targets-slice`, `make targets-top` | slice 98b4bd5's inputs, top of 8149e65's RTL with the functional ECO |
 | Hold buffers | under 8% of slice cell area | 4.46% (3,844 buffers, 280.2 um2) | `make targets-slice` | slice 98b4bd5's inputs |
-| Static IR drop | 3% per rail, slice and top together | 1.87% VDD, 1.90% VSS (slice 0.49% and 0.54%, top 1.37% and 1.36% fed at the bumps) | both sign-off runs, `make targets-ir` | slice 98b4bd5's inputs, top of 8149e65's RTL |
+| Static IR drop | 3% per rail, slice and top together | 1.87% VDD, 1.90% VSS (slice 0.49% and 0.54%, top 1.37% and 1.36% fed at the bumps) | both sign-off runs, `make targets-ir` | slice 98b4bd5's inputs, top of 8149e65's RTL with the functional ECO |
 | SRAM power | 4 mW per 256-word SRAM, 1.5 mW per 32x46 | within the limits of signoff/tlb_slice.limits.toml at TT on the workload (estimate: typical views only); slice 52.4 mW | slice sign-off's power check | f651df9 |
-| Scan shift through every chain | every chain passes, a cut chain fails | slice: 4 chains pass, a cut chain 2 fails; top: 36 chains pass, a cut chain 34 fails; later tops and both B0 netlists: every chain passes (cut chains not repeated) | `make slice-scan-sim`, `make cluster-scan-sim`, `make b0-scan-sim` | f651df9, 1bd2b19; the top of 8149e65's RTL; a14fd8c's flow for the B0 top |
-| Coverage | 90% lines and branches | top 100% lines, 99.6% branches; slice 100% and 100% | `signoff --only coverage` in CI | CI trial at 36d8775 |
-| Mutants | 26 of 30, 14 of 20 in control | top 30 of 30 and 19 of 20; slice 30 of 30 and 20 of 20 | `signoff --only mutants` in CI | CI trial at 36d8775 |
+| Scan shift through every chain | every chain passes, a cut chain fails | slice: 4 chains pass, a cut chain 2 fails; top: 36 chains pass, a cut chain 34 fails; later tops and both B0 netlists: every chain passes (cut chains not repeated) | `make slice-scan-sim`, `make cluster-scan-sim`, `make b0-scan-sim` | f651df9, 1bd2b19; the top of 8149e65's RTL with the functional ECO; a14fd8c's flow for the B0 top |
+| Coverage | 90% lines and branches | top 100% lines, 99.6% branches; slice 100% and 100% | `signoff --only coverage` in CI | CI trial at fd2953d |
+| Mutants | 26 of 30, 14 of 20 in control | top 30 of 30 and 19 of 20; slice 30 of 30 and 20 of 20 | `signoff --only mutants` in CI | CI trial at fd2953d |
 
 ## RTL freeze
 
 The RTL is frozen at commit 99600d4. Later changes to rtl/ need a reason from a report, a review finding or a
-failing test. Three changes have been made since, all in the shared logic:
+failing test. Four changes have been made since, all in the shared logic:
 
 - `FAULTS` counts a faulted walker response to a stale walk, as the register table states, after the bench's
   `+test=stale_fault` read 0 for such a response where 1 was expected. The walk queue has one more flop for it.
@@ -71,7 +72,17 @@ failing test. Three changes have been made since, all in the shared logic:
   that left a translation in a micro-TLB.
 - A walk in flight is marked stale only by an invalidation that covers it (commits d57503f and 8149e65, review
   case S5), after `+test=inval_stream` found a walk that never completed under unrelated invalidations. Waiting L2
-  hits are still marked at every invalidation (case C1). Both runs are in runs/invalidation-rules.rst. The crossbar keeps one cycle each way: with the top's clock spine and the fitted
+  hits are still marked at every invalidation (case C1). Both runs are in runs/invalidation-rules.rst.
+- A walk allocated to a walk-queue entry in the cycle of an invalidation starts with a clear stale mark (commit
+  035266d), after `+test=inval_alloc` found uncovered walks marked stale from their entry's previous walk.
+
+The top's layout is built by make from the RTL of commit 8149e65, which git writes into the build folder, and stage
+5_7 (flow/tlb_cluster/func_eco.tcl) brings it to the tree's RTL with an inverter and a NOR2 gate at the D pin of
+each of the walk queue's 16 stale flops, and routes the top again from its guides. Sign-off proves the final netlist
+against the synthesis of the tree's RTL (`make cluster-synth-eco`), and its `[frozen]` table holds the base's ports,
+pins, outline, placement and clock tree. A change to the top's RTL that the stage does not make fails that proof.
+
+The crossbar keeps one cycle each way: with the top's clock spine and the fitted
 wire estimate it read +36.9 ps on requests and +47.3 ps on grants at the global route, so no register stage was
 added (runs/cluster-closure.rst).
 
@@ -81,17 +92,21 @@ routed slice is at 54.3% there, and its sign-off holds the outline as goals.
 
 ## What is open
 
-The build folder was empty at the start of the latest builds, so both levels were built again from the committed
-files. The slice (`make slice-gds slice-abstract`, inputs unchanged since commit 98b4bd5) came out with the same
-figures and its sign-off run ended SIGNOFF PASS. The top was built by `make cluster-gds` from the RTL of commit
-8149e65 and signed off (runs/cluster-closure.rst, section Top rebuilt from the RTL of the invalidation fixes).
+The slice (`make slice-gds slice-abstract`, inputs unchanged since commit 98b4bd5) is signed off, and its A0 and B0
+sign-off runs were repeated on the current RTL, which the top's check of its levels asks for. The top was built by
+`make cluster-gds` from the RTL of commit 8149e65 and brought to the current RTL by the functional ECO of stage 5_7,
+and signed off (runs/cluster-closure.rst, sections Top rebuilt from the RTL of the invalidation fixes and Functional
+ECO of the walk queue's stale mark).
 
-- The B0 top is not built on this A0 top and the new B0 slice. `make cluster-b0` stopped after its ECO's route, which
-  left 21 markers in one spot of the walk queue's compare logic (runs/eco-b0.rst, section Top, on the A0 top of the
-  invalidation fixes), so there is no B0 check or sign-off run of it. The ECO itself had left 3 data pins over
-  90 ps on its estimate with 1,287 of 54,912 cells changed. The B0 top of the old RTL (flow of a14fd8c) was SIGNOFF OPEN on 11 data pins over 90 ps at SS (worst 94.6 ps,
-  1,535 of 54,205 cells changed), and flat timing of both B0 netlists passed there. That build is gone from the
-  build folder, and the B0 rows of the table and of signoff/pending describe it.
+- The B0 top is not built on this A0 top. `make cluster-b0` on the A0 top before the functional ECO stopped after its
+  ECO's route, which left 21 markers in one spot of the walk queue's compare logic (runs/eco-b0.rst, section Top, on
+  the A0 top of the invalidation fixes). A start on the current A0 top, beside the A0 sign-off run, was stopped in its
+  route when free memory fell under 4 GB. So there is no B0 check or sign-off run of a B0 top on the current RTL.
+  The B0 routed passes now call a repair of the markers that a route from the guides leaves, but a trial of it on
+  the marked database went to over 1,000 markers (runs/eco-b0.rst), so it is not expected to clear such a spot. The
+  B0 top of the old RTL (flow of a14fd8c) was SIGNOFF OPEN on 11 data pins over 90 ps at SS (worst 94.6 ps, 1,535 of
+  54,205 cells changed), and flat timing of both B0 netlists passed there. That build is gone from the build
+  folder, and the B0 rows of the table and of signoff/pending describe it.
 - The bench's list takes at most 12 runs in sign-off, so `+test=stale_fault` runs as a step of
   `+test=inval_stream` (it still runs alone by its name). `+test=inval_edge` sweeps walker responses and an L2 hit
   across an invalidation's broadcast edge, but whether a hit that reaches the collector at that edge is marked
@@ -119,7 +134,7 @@ figures and its sign-off run ended SIGNOFF PASS. The top was built by `make clus
   net on a routed slice, and `make slice-b0-clock-estimate`, its estimate of the pin on both layer ranges, ran at
   commit 6409e91; they stay in the tree outside the B0 chain and nothing reads their results.
 - `make handoff` ran whole on the builds of a905790 and its B0 ECO. On the current builds only `make handoff-a0` has
-  run (commit 9816b9d, 18 files), since the B0 top is not built.
+  run (commit 04d28ff, 18 files), since the B0 top is not built.
 - The scan shift simulation never lowers `scan_en`, so capture is not simulated.
 - One of the top's control mutants survives: the reset of a slice's second request register (`req1_valid` in
   `u_slice4`) held off. `make mutant-proofs` proves by k-induction that the request stage and this mutant are equal
@@ -128,7 +143,9 @@ figures and its sign-off run ended SIGNOFF PASS. The top was built by `make clus
   `req1_miss` inside the slice. That the slice's registers keep no trace of it is reasoned, not proved.
 - The slice's ECO stage and the scan stitch scripts of the two levels repeat their session set-up and helper procs,
   and the slice's clock reroute script repeats the ECO's fill and netlist writing. Sharing them changes the slice's
-  stage inputs and so its build.
+  stage inputs and so its build. In the same way the top's functional ECO stage repeats the other ECO stages'
+  session set-up, and its marker repair (flow/tlb_cluster/route_repair.tcl) repeats the check and save of
+  `route_again`, whose file is an input of the base's stages.
 - The test of the micro-TLB overlap pick assumes that free entries are filled from the lowest, which the
   specification does not state. The test of a stale L2 hit relies on the broadcast being saturated to hold the hit
   back, and its failing copy was seen to fail at one seed only.
@@ -169,7 +186,8 @@ placed slice's views.
 | `make mutant-proofs` | the proof of the request stage's reset mutant, and its failing copy, a few seconds |
 | `make slice-route`, `make slice-gds`, `make slice-abstract` | the slice's back end and its views |
 | `make slice-signoff` | the slice's whole sign-off run, about 25 minutes |
-| `make cluster-cts`, `make cluster-grt`, `make cluster-route`, `make cluster-eco`, `make cluster-slew`, `make cluster-vt`, `make cluster-gds` | the top's back end, about 1.5 hours to its detailed route, another hour for each of the two ECO stages' routes, on 8 and 12 threads, and a few minutes for the threshold swaps and final |
+| `make cluster-cts`, `make cluster-grt`, `make cluster-route`, `make cluster-eco`, `make cluster-slew`, `make cluster-vt`, `make cluster-func-eco`, `make cluster-gds` | the top's back end on the base RTL (commit 8149e65, taken from git into the build folder), about 1.5 hours to its detailed route, another hour for each of the two ECO stages' routes, on 8 and 12 threads, a few minutes for the threshold swaps, 80 minutes for the functional ECO to the tree's RTL and its route, and a few minutes for final |
+| `make cluster-synth-eco` | the synthesis of the tree's RTL, which sign-off proves the routed top against (in CI) |
 | `make slice-b0`, `make slice-b0-check`, `make slice-b0-signoff` | the slice's B0 ECO on its routed A0 database (about 3 hours on 3 threads), its transition and hold check, and its B0 sign-off run |
 | `make cluster-b0`, `make cluster-b0-check`, `make cluster-b0-signoff` | the top's B0 ECO on its routed A0 database and the B0 slice's views (three passes, about 2.5 hours on 12 threads), its check and sign-off run |
 | `make handoff` | the A0 and B0 hand-off views of both levels in build/handoff/, with a manifest (`handoff-a0` and `handoff-b0` copy only) |
