@@ -28,10 +28,9 @@ endef
 
 CLUSTER_B0_TCL := flow/load.tcl flow/tlb_cluster/open.tcl flow/tlb_cluster/wire_rc.tcl flow/tlb_cluster/backend.tcl \
   flow/tlb_cluster/eco_procs.tcl flow/tlb_cluster/extract.tcl $(CLUSTER_SDC) $(CLUSTER_B0_SDC) $(CLUSTER_B0_SLICE_FILES)
-$(eval $(call cluster_b0_stamp,eco,$(CLUSTER_B0_TCL) flow/tlb_cluster/eco_b0_procs.tcl flow/tlb_cluster/eco_b0.tcl \
-  flow/tlb_cluster/route_repair.tcl))
+$(eval $(call cluster_b0_stamp,eco,$(CLUSTER_B0_TCL) flow/tlb_cluster/eco_b0_procs.tcl flow/tlb_cluster/eco_b0.tcl))
 $(eval $(call cluster_b0_stamp,slew,$(CLUSTER_B0_TCL) flow/tlb_cluster/eco_b0_procs.tcl \
-  flow/tlb_cluster/eco_b0_slew.tcl flow/tlb_cluster/route_repair.tcl))
+  flow/tlb_cluster/eco_b0_slew.tcl))
 $(eval $(call cluster_b0_stamp,vt,$(CLUSTER_B0_TCL) flow/tlb_cluster/eco_b0_procs.tcl flow/tlb_cluster/eco_b0_vt.tcl))
 $(eval $(call cluster_b0_stamp,final,$(CLUSTER_B0_TCL) flow/tlb_cluster/final.tcl flow/tlb_cluster/final_report.tcl \
   flow/tlb_cluster/clock_report.tcl))

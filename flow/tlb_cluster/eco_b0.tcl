@@ -23,7 +23,6 @@ file mkdir $reports
 set stage eco_b0
 set summary {}
 source [file join [file dirname [info script]] eco_procs.tcl]
-source [file join [file dirname [info script]] route_repair.tcl]
 set file [open $::env(SLICE_VIEWS)/SOURCE]
 note "ECO on $build/$input.odb with the slice views of [string trim [read $file]]"
 close $file
@@ -498,4 +497,4 @@ note "incremental global route: [expr {[clock seconds] - $route_start}] s"
 # stop before the detailed route when asked, for a trial of the repair
 stop_before_route
 
-route_and_repair
+route_b0

@@ -181,3 +181,27 @@ proc read_b0_changes {path} {
   }
   set change_allowance [expr {int(floor($::change_limit * $instances))}]
 }
+
+# Route the whole top again from the guides, as route_again does, but through the router's whole iteration table.
+# route_again stops the router after its iteration 12, where the A0 routes had ended clean. On the B0 top of the
+# functional ECO's A0 top (flow of commit 7e5deaa) it left 15 markers in one spot of about 2 x 5 um in the walk
+# queue's compare logic (16, 15 and 15 after iterations 10 to 12), the spot where the B0 top of the A0 top before
+# stopped at 21, and a repair round around them (route_and_repair) ended at 15 again after 97 minutes. The
+# router's own table goes on from iteration 13 with higher marker and shape costs, smaller boxes routed afresh and
+# near-marker ripup, the means it has for such spots, and it stops as soon as no marker is left.
+proc route_b0 {} {
+  # route_again's own call to detailed_route, with its iteration limit raised to the end of the router's table
+  rename ::detailed_route ::detailed_route_flow
+  proc ::detailed_route {args} {
+    set limit [lsearch -exact $args -droute_end_iter]
+    if {$limit < 0} {
+      error "route_again's detailed_route has no -droute_end_iter to raise"
+    }
+    lset args [expr {$limit + 1}] 64
+    ::detailed_route_flow {*}$args
+  }
+  set failed [catch {route_again} message options]
+  rename ::detailed_route {}
+  rename ::detailed_route_flow ::detailed_route
+  return -options $options $message
+}

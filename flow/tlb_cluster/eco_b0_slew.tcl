@@ -19,7 +19,6 @@ set reports $build/reports
 set stage eco_b0_slew
 set summary {}
 source [file join [file dirname [info script]] eco_procs.tcl]
-source [file join [file dirname [info script]] route_repair.tcl]
 
 # apply the B0 hold uncertainty on top of the A0 constraints, as the ECO does
 apply_b0_hold_uncertainty
@@ -282,7 +281,7 @@ if {[dict size $left]} {
 
   # stop before the detailed route when asked, for a trial of the pass
   stop_before_route
-  route_and_repair
+  route_b0
 } else {
   note "no net split, so the ECO's wires stand"
   note "runtime [expr {[clock seconds] - $start_time}] s"
