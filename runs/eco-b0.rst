@@ -393,3 +393,64 @@ to free memory for a sign-off run. This is the same failure as the incremental r
 tried (1,829 markers), so the repair of ``flow/tlb_cluster/route_repair.tcl`` (``route_and_repair``), which the B0
 ECO's routed passes now call, is not expected to clear such a spot. It runs only after the route from the guides
 has left markers.
+
+Top, on the A0 top of the functional ECO
+----------------------------------------
+
+``make cluster-b0`` on the signed-off A0 top of the functional ECO (``build/tlb_cluster/6_final.odb`` of the flow of
+commit 7e5deaa; ``cluster-closure.rst``, section Functional ECO of the walk queue's stale mark) and the B0 slice of
+commit 36d8775 with its views, alone on the machine, with the route on 12 threads. The ECO stage's figures, at SS on
+the A0 top's extracted wires and placement estimates for changed nets, with the B0 hold uncertainty of 10 ps:
+
+==============================================  ==================  ==================  ==================
+Figure (func)                                   A0 top, B0 limits   Drivers resized     Buffered
+==============================================  ==================  ==================  ==================
+Setup WNS / TNS at SS                           +25.2 ps / 0        +25.2 ps / 0        +25.2 ps / 0
+Hold worst at SS / FF                           +48.0 / +17.7 ps    +48.2 / +17.7 ps    +34.5 / +13.0 ps
+Data pins over 90 ps at SS (nets)               1,632 (773)         557 (205)           2 (2), 101.0 ps
+Clock pins over 70 ps at SS                     0                   0                   0
+==============================================  ==================  ==================  ==================
+
+It resized 882 drivers in place and added 382 buffers (38 that repair widened beyond their place were put back),
+needed no hold delay cell, and changed 1,270 of 54,944 instances (2.31%; 1,648 allowed). Legalization moved no start
+cell. The incremental global route rerouted 2,385 nets in 13 s.
+
+The route from the guides ran 98 minutes and stopped at the flow's iteration limit of 12 with 15 markers (21,059,
+3,600, 3,118, 244, 141, 110, 98, 59, 54, 54, 16, 15 and 15 after iterations 0 to 12): 6 shorts, 3 rechecks, 3
+end-of-line keep-outs, 2 metal spacings and 1 end-of-line spacing, all within x = 918.9 to 920.6 um and y = 34.9 to
+40.1 um. This is the spot of the walk queue's compare logic where the B0 top of the A0 top before stopped at 21
+markers. The markers name the output nets of seven buffers of the A0 top, the scan enable net of 20 walk-queue
+flops, and the root nets of two entry clock gates (``clknet_0_u_walk_queue/entry_clk[2]`` and ``[12]``). Four
+shorts on M3 lie at the output of the root buffer of ``entry_clk[2]``, between its net and
+``u_walk_queue/net50070``, whose driver is one of the ECO's threshold swaps. In the window x = 917.5 to 922.0 um,
+y = 33.5 to 41.5 um the B0 ECO changed eight cells: four threshold swaps, which keep the cells' LEF geometry (the
+LVT and SLVT views of a cell differ only in their implant layers), and four added BUFx4f buffers 4 to 5 um south of
+the main group of markers, beside the one M4 spacing marker at y = 34.9 um.
+
+The stage then ran its repair (``route_and_repair``): it took the wires off the 240 nets that the markers name or
+that reach a cell within 1 um of them and routed them among the standing wires for up to 20 iterations. That round
+ran 97 minutes (1,933 markers after its first iteration, 15 from its iteration 14 on) and ended with the same 15
+markers, of the same types in the same boxes. The run was stopped in its second round, which takes off the same
+nets.
+
+Two trials ran outside the flow on the marked database that the route kept (``eco_b0_markers.odb``):
+
+- The router's single-step mode (``detailed_route -single_step_dr``, then the DRC and near-DRC rows of the router's
+  own iteration table by ``drt::step_dr``) did nothing: every step returned at once, since the router holds no
+  markers before an iteration has ripped up and routed everything, and it skips such steps without one.
+- A plain ``detailed_route`` on the marked database, with no wires taken off and the router's default limit of 64
+  iterations, starts its table again at iteration 0, which rips up and routes every net: 544 markers after each of
+  its first two iterations, 15 to 17 minutes each on 8 threads. Its end is given below.
+
+The route that the flow had stopped at iteration 12 is thus the one to continue: the router's table goes on from
+iteration 13 with higher shape and marker costs, near-marker ripup (iterations 23 and 30) and boxes of 5 and 3
+gcells routed afresh (iterations 25 and 33), and ends as soon as no marker is left. The repair round above went
+through iteration 20 of the table from its own start, so the rows from 21 on are the ones not yet tried on this
+spot. The B0 stages (``eco_b0.tcl`` and ``eco_b0_slew.tcl``) therefore route with ``route_b0``
+(``eco_b0_procs.tcl``), which runs ``route_again`` (every signal wire taken off, the whole top routed from the
+guides) with its call to the router given the router's whole table (``-droute_end_iter 64``), and no longer call
+the repair round. The B0 top with it has not run yet; the A0 stages
+are unchanged.
+
+Not yet run on this top, so still open: the transition and threshold passes, the final database, ``make
+cluster-b0-check``, the B0 sign-off, flat timing of the B0 netlists, ``make b0-scan-sim`` and ``make handoff``.

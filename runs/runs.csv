@@ -55,3 +55,4 @@ top with the clock spine and fitted wires,tlb_cluster,final after the ECO (extra
 "top functional ECO of the walk queue's stale mark, on the top of 8149e65's RTL",tlb_cluster,functional ECO (unrouted estimate),bb08651,0.0210,0.0,0.0227,0,,,cluster-closure.rst
 "top functional ECO of the walk queue's stale mark, on the top of 8149e65's RTL",tlb_cluster,final (extracted),bb08651,0.0252,0.0,0.0226,0,0,,cluster-closure.rst
 "top functional ECO of the walk queue's stale mark, on the top of 8149e65's RTL",tlb_cluster,sign-off,04d28ff,0.0267,0.0,0.0228,0,0,7144.7,cluster-closure.rst
+"B0 top on the A0 top of the functional ECO",tlb_cluster_b0,B0 ECO route,7e5deaa,,,,0,15,,eco-b0.rst

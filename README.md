@@ -98,15 +98,17 @@ sign-off runs were repeated on the current RTL, which the top's check of its lev
 and signed off (runs/cluster-closure.rst, sections Top rebuilt from the RTL of the invalidation fixes and Functional
 ECO of the walk queue's stale mark).
 
-- The B0 top is not built on this A0 top. `make cluster-b0` on the A0 top before the functional ECO stopped after its
-  ECO's route, which left 21 markers in one spot of the walk queue's compare logic (runs/eco-b0.rst, section Top, on
-  the A0 top of the invalidation fixes). A start on the current A0 top, beside the A0 sign-off run, was stopped in its
-  route when free memory fell under 4 GB. So there is no B0 check or sign-off run of a B0 top on the current RTL.
-  The B0 routed passes now call a repair of the markers that a route from the guides leaves, but a trial of it on
-  the marked database went to over 1,000 markers (runs/eco-b0.rst), so it is not expected to clear such a spot. The
-  B0 top of the old RTL (flow of a14fd8c) was SIGNOFF OPEN on 11 data pins over 90 ps at SS (worst 94.6 ps, 1,535 of
-  54,205 cells changed), and flat timing of both B0 netlists passed there. That build is gone from the build
-  folder, and the B0 rows of the table and of signoff/pending describe it.
+- The B0 top is not built on this A0 top. `make cluster-b0` on it, alone on the machine, stopped in its ECO stage:
+  the route from the guides ended at the flow's limit of 12 router iterations with 15 markers in one spot of the
+  walk queue's compare logic, the spot where the B0 top of the A0 top before had stopped at 21, and the marker repair
+  round (`route_and_repair`, 97 minutes) ended with the same 15 markers (runs/eco-b0.rst, section Top, on the A0
+  top of the functional ECO). The B0 stages now route with `route_b0`, which runs `route_again` with the router's whole iteration
+  table (64 iterations, ending as soon as no marker is left), whose rows from 21 on were never reached on this spot;
+  it has not run yet. So there is no B0 check, B0 sign-off, B0 flat timing or B0 scan simulation of a B0 top on the
+  current RTL, and `make handoff` has not run whole on the current builds. The B0 top of the old RTL (flow of a14fd8c) was
+  SIGNOFF OPEN on 11 data pins over 90 ps at SS (worst 94.6 ps, 1,535 of 54,205 cells changed), and flat timing of
+  both B0 netlists passed there. That build is gone from the build folder, and the B0 rows of the table and of
+  signoff/pending describe it.
 - The bench's list takes at most 12 runs in sign-off, so `+test=stale_fault` runs as a step of
   `+test=inval_stream` (it still runs alone by its name). `+test=inval_edge` sweeps walker responses and an L2 hit
   across an invalidation's broadcast edge, but whether a hit that reaches the collector at that edge is marked
@@ -189,7 +191,7 @@ placed slice's views.
 | `make cluster-cts`, `make cluster-grt`, `make cluster-route`, `make cluster-eco`, `make cluster-slew`, `make cluster-vt`, `make cluster-func-eco`, `make cluster-gds` | the top's back end on the base RTL (commit 8149e65, taken from git into the build folder), about 1.5 hours to its detailed route, another hour for each of the two ECO stages' routes, on 8 and 12 threads, a few minutes for the threshold swaps, 80 minutes for the functional ECO to the tree's RTL and its route, and a few minutes for final |
 | `make cluster-synth-eco` | the synthesis of the tree's RTL, which sign-off proves the routed top against (in CI) |
 | `make slice-b0`, `make slice-b0-check`, `make slice-b0-signoff` | the slice's B0 ECO on its routed A0 database (about 3 hours on 3 threads), its transition and hold check, and its B0 sign-off run |
-| `make cluster-b0`, `make cluster-b0-check`, `make cluster-b0-signoff` | the top's B0 ECO on its routed A0 database and the B0 slice's views (three passes, about 2.5 hours on 12 threads), its check and sign-off run |
+| `make cluster-b0`, `make cluster-b0-check`, `make cluster-b0-signoff` | the top's B0 ECO on its routed A0 database and the B0 slice's views (three passes; the first routes the whole top again, the second only when it splits a net, each route at least 100 minutes on 12 threads), its check and sign-off run |
 | `make handoff` | the A0 and B0 hand-off views of both levels in build/handoff/, with a manifest (`handoff-a0` and `handoff-b0` copy only) |
 | `make slice-scan-sim`, `make cluster-scan-sim` | the scan shift simulation through every chain of a level |
 | `make flat-timing`, `make targets` | flat timing across the hierarchy and the targets that sign-off does not measure |
