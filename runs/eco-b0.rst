@@ -433,14 +433,18 @@ ran 97 minutes (1,933 markers after its first iteration, 15 from its iteration 1
 markers, of the same types in the same boxes. The run was stopped in its second round, which takes off the same
 nets.
 
-Two trials ran outside the flow on the marked database that the route kept (``eco_b0_markers.odb``):
+Trials ran outside the flow on the marked database that the route kept (``eco_b0_markers.odb``), none to its end:
 
-- The router's single-step mode (``detailed_route -single_step_dr``, then the DRC and near-DRC rows of the router's
-  own iteration table by ``drt::step_dr``) did nothing: every step returned at once, since the router holds no
-  markers before an iteration has ripped up and routed everything, and it skips such steps without one.
+- The router's single-step mode (``detailed_route -single_step_dr``, then rows of the router's own iteration table
+  by ``drt::step_dr``) did nothing with the table's DRC and near-DRC rows alone: every step returned at once, since
+  the router holds no markers before an iteration has ripped up and routed everything, and it skips such steps
+  without one. Started at row 17 (rip up everything, offset -3), it stopped in its first step on an assertion in
+  ``FlexDR::initDR_mergeBoundaryPin``. Started with a rip-up of everything at offset 0 and the costs of row 17, its
+  first step stood at 51,075 markers at 80% after 33 minutes on 12 threads and was stopped.
 - A plain ``detailed_route`` on the marked database, with no wires taken off and the router's default limit of 64
   iterations, starts its table again at iteration 0, which rips up and routes every net: 544 markers after each of
-  its first two iterations, 15 to 17 minutes each on 8 threads. Its end is given below.
+  its first two iterations, 18 and 17 minutes on 8 threads. It was stopped in its third iteration to free the
+  machine for the trials above.
 
 The route that the flow had stopped at iteration 12 is thus the one to continue: the router's table goes on from
 iteration 13 with higher shape and marker costs, near-marker ripup (iterations 23 and 30) and boxes of 5 and 3
@@ -449,8 +453,7 @@ through iteration 20 of the table from its own start, so the rows from 21 on are
 spot. The B0 stages (``eco_b0.tcl`` and ``eco_b0_slew.tcl``) therefore route with ``route_b0``
 (``eco_b0_procs.tcl``), which runs ``route_again`` (every signal wire taken off, the whole top routed from the
 guides) with its call to the router given the router's whole table (``-droute_end_iter 64``), and no longer call
-the repair round. The B0 top with it has not run yet; the A0 stages
-are unchanged.
+the repair round. The B0 top with it has not run yet; the A0 stages are unchanged.
 
 Not yet run on this top, so still open: the transition and threshold passes, the final database, ``make
 cluster-b0-check``, the B0 sign-off, flat timing of the B0 netlists, ``make b0-scan-sim`` and ``make handoff``.
